@@ -116,7 +116,10 @@ A tile set is the texels of plane 0, then plane 1, then plane 2, each plane
 row by row (``v`` from 0 to ``V_p - 1``) and within a row by ``u`` from 0 to
 ``U_p - 1``. The set is closed by ``tex_last`` on its last texel, whatever
 the count. Texels past ``U_0 V_0 + U_1 V_1 + U_2 V_2`` are discarded, and
-words that a short set does not reach keep their old contents.
+words that a short set does not reach keep their old contents. A query
+that reads a bank word never written since power-up, or a weight row never
+written, still returns a result in its turn, but its class and logit are
+undefined.
 
 The loader fills the two tile buffers alternately, buffer 0 first after
 reset. At the first texel of a set it takes the oldest entry of the
