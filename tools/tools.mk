@@ -1,0 +1,85 @@
+# Tool commands for the Makefile, which includes this file.
+#
+# Variables:
+#   SLOW_LIBS, FAST_LIBS   ASAP7 Liberty at SS and FF, LVT, RVT and SLVT
+#   MACRO_LIBS             Liberty of the two SRAM macros (typical view only)
+#   RTL_SOURCES            the package first, then every other rtl/*.sv
+#   SYNTH_NETLIST          build/synth/hornbill_occ.v
+#   PNR, PNR_RUN           the router with OpenROAD's command line; append a script
+#   SIM                    four-state simulation: $(SIM) -f FILES.f --top tb --seed N
+#   SIM_VERILATE           the simulator's Verilator front end
+#   EQUIV_NETLIST          netlist that equiv proves; set it to the flow's last one
+#
+# Targets:
+#   $(SYNTH_NETLIST), synth   synthesis with reports in build/synth/reports
+#   equiv                     proves EQUIV_NETLIST against the RTL, in build/equiv
+
+TOOLS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+tools_default_goal := $(.DEFAULT_GOAL)
+TOOL_THREADS := 4
+FLOW_HOME ?= /opt/orfs/flow
+ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Liberty
+asap7_corner = $(foreach vt,LVT RVT SLVT,$(addprefix $(ASAP7_LIB_DIR)/asap7sc7p5t_,\
+  AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
+  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz))
+SLOW_LIBS := $(call asap7_corner,SS)
+FAST_LIBS := $(call asap7_corner,FF)
+MACRO_LIBS := $(ASAP7_LIB_DIR)/fakeram_256x128.lib $(ASAP7_LIB_DIR)/fakeram7_64x256.lib
+
+RTL_SOURCES := $(TOOLS_ROOT)/rtl/hb_pkg.sv \
+  $(filter-out %/hb_pkg.sv,$(sort $(wildcard $(TOOLS_ROOT)/rtl/*.sv)))
+
+# place and route, simulation
+PNR := laypnr -threads $(TOOL_THREADS) -no_init -no_splash -exit
+PNR_RUN := $(PNR)
+SIM := poppy sim --threads $(TOOL_THREADS)
+SIM_VERILATE := poppy verilate
+
+# synthesis
+SYNTH_DIR := $(TOOLS_ROOT)/build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/hornbill_occ.v
+SYNTH_SDC := $(TOOLS_ROOT)/constraints/hornbill_occ_func.sdc
+
+.PHONY: synth equiv
+synth: $(SYNTH_NETLIST)
+
+# The netlist is removed when a check on it fails, so a later make cannot
+# take a netlist over the SLVT cap as up to date.
+$(SYNTH_NETLIST): $(RTL_SOURCES) $(wildcard $(TOOLS_ROOT)/constraints/*.sdc) $(TOOLS_ROOT)/tools/synth.tcl
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	LIB_FILES='$(SLOW_LIBS) $(MACRO_LIBS)' SDC_FILE=$(SYNTH_SDC) SDC_SOURCE_DIR=/opt/signoff \
+	  gatesyn --run-record $(SYNTH_DIR)/synth.run.json $(TOOLS_ROOT)/tools/synth.tcl $(SYNTH_DIR) $(RTL_SOURCES) \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
+	grep 'FLOW-040' $(SYNTH_DIR)/synth.log
+	python3 $(TOOLS_ROOT)/scripts/cell_count.py $@ $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
+	  > $(SYNTH_DIR)/reports/units.txt || { rm -f $@; exit 1; }
+	python3 $(TOOLS_ROOT)/scripts/vt_share.py $@ > $(SYNTH_DIR)/reports/vt_share.txt \
+	  || { cat $(SYNTH_DIR)/reports/vt_share.txt; rm -f $@; exit 1; }
+	cat $(SYNTH_DIR)/reports/units.txt $(SYNTH_DIR)/reports/vt_share.txt
+
+# equivalence
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_DIR := $(TOOLS_ROOT)/build/equiv
+EQUIV_BUDGET_S := 1800
+
+# The checker refuses paths through symbolic links, and build/ is one, so
+# it runs in the real folder with its inputs one folder below.
+equiv: $(EQUIV_NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	gatesyn ref --top hornbill_occ $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
+	  --remove-port scan_out --threads $(TOOL_THREADS) \
+	  --findings $(EQUIV_DIR)/in/reference.v.findings -o $(EQUIV_DIR)/in/reference.v $(RTL_SOURCES) \
+	  > $(EQUIV_DIR)/reference.log 2>&1 || { cat $(EQUIV_DIR)/reference.log; exit 1; }
+	tclsh $(TOOLS_ROOT)/tools/eqcheck_job.tcl $(EQUIV_NETLIST) $(EQUIV_DIR) $(SYNTH_DIR)/stages $(EQUIV_BUDGET_S) \
+	  $(SLOW_LIBS) $(MACRO_LIBS)
+	cd $$(realpath $(EQUIV_DIR)) && timeout $$(( $(EQUIV_BUDGET_S) + 300 )) \
+	  eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -n 8 run.log; \
+	  echo "equivalence check exit $$status"; exit $$status
+
+# The including Makefile keeps its own default goal.
+.DEFAULT_GOAL := $(tools_default_goal)
