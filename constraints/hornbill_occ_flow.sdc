@@ -1,0 +1,6 @@
+# Layout constraints at the function clock. scan_en has no case analysis
+# here, so the router also sees the scan paths and repairs their hold.
+
+set clock_period 889
+
+source [file join [file dirname [info script]] hornbill_occ_common.sdc]

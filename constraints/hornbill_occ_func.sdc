@@ -1,0 +1,9 @@
+# Function mode at 1.125 GHz.
+
+set clock_period 889
+
+# The NPU top holds scan_en low outside test, so the scan flops take their
+# functional data and every clock gate follows its enable.
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] hornbill_occ_common.sdc]
