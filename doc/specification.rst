@@ -1,0 +1,263 @@
+Hornbill-OCC specification
+==========================
+
+Hornbill-OCC is the occupancy decoder of the perception NPU. For each voxel
+query it samples three feature planes bilinearly, sums the samples into a
+16-channel INT8 feature, runs a 16-16-16 MLP on it and returns the class with
+the highest logit. It is hardened as one flat ASAP7 macro running at
+1.125 GHz (889 ps), with nine SRAM macros and about 50,000 placed cells. The
+ports, packet formats, arithmetic and reset behaviour are given in the
+interface document (Hornbill-OCC interface), which is the reference for
+verification. This document explains how the block is built and why it is
+sized the way it is.
+
+Data flow
+---------
+
+Queries and configuration packets arrive on the 64-bit query stream, texels
+on the 128-bit texel stream, and results leave on the 64-bit result stream.
+
+.. code-block:: text
+
+     qry_* ──► hb_pkt_rx ──► hb_gather ──► hb_blend ──► hb_mlp ──► hb_argmax ──► hb_res_tx ──► res_*
+                 │    │          ▲ 8 x 128-bit read buses        ▲ 256-bit row
+                 │    └─ config ─┼───────────────────────────────┘
+     tex_* ──► hb_tex_rx ──► hb_tile_buf x 2 (4 banks each)
+
+============  ================  ====================================================  ========
+Unit          Module            Job                                                   Planned
+                                                                                      cells
+============  ================  ====================================================  ========
+Packet RX     ``hb_pkt_rx``     Query-stream skid buffer, decode, configuration        2,000
+                                writes, TILE and GEOMETRY hand-off, drain before a
+                                configuration change
+Texel loader  ``hb_tex_rx``     Texel-stream skid buffer, geometry queue, texel        1,000
+                                addressing, buffer state
+Tile buffer   ``hb_tile_buf``   Four ``hb_sram_256x128`` banks, clock gate, own        1,500
+(two)                           copy of the geometry                                  (both)
+Gather        ``hb_gather``     Corner unit, 16-entry window, one-cycle grant with     7,000
+                                merge, word capture
+Blend         ``hb_blend``      One corner a cycle on 16 channels, exact sum,          7,000
+                                scaling, rounding and saturation
+MLP           ``hb_mlp``,       LANES MAC lanes in two groups, weight-row fetch,       16,000
+              ``hb_mac_lane``   biases, layer-one requantization, lane clock gates
+Argmax        ``hb_argmax``     Highest of 16 INT32 logits, ties to the lowest class   1,500
+Result TX     ``hb_res_tx``     Result packing and output skid buffer                  300
+Top           ``hornbill_occ``  Wiring, reset pipeline, scan ports
+============  ================  ====================================================  ========
+
+The planned total is about 37,000 cells after synthesis. Scan flops, the
+clock tree and hold and repair buffers bring the placed count near 50,000.
+
+Throughput and sizing
+---------------------
+
+The MLP sets the rate. With ``L = LANES / 2`` lanes in each group, a layer
+of 256 MACs takes ``T = ceil(256 / L) = ceil(512 / LANES)`` cycles, and the
+two layers of successive queries overlap, so the block returns one result
+every ``T`` cycles.
+
+======  =====  ====================  ==========================
+LANES   T      Queries per second    Share of the need (46.1 M)
+======  =====  ====================  ==========================
+32      16     70.3 M                153 %
+28      19     59.2 M                128 %
+24      22     51.1 M                111 %
+======  =====  ====================  ==========================
+
+The need comes from the grid: 400 x 400 x 24 voxels at 12 frames per second
+is 46.1 M queries per second. The gather needs 12 reads a query against four
+banks a cycle, and the blend 12 cycles a query, so both have slack at any
+lane count. Tile loads are hidden behind the ping-pong buffers: a 12 x 12 x
+24 tile set is 819 texels with its halo, against 55,296 cycles of queries
+(3,456 voxels at 16 cycles).
+
+``LANES`` is set in ``hb_pkg``. It is 32, the most that a 256-bit weight row
+can feed (16 layer-one and 16 layer-two weights of 8 bits).
+
+Gather
+------
+
+The corner unit takes one query at a time and forms its corners plane by
+plane. For plane ``p`` with coordinates ``(a, b)`` it splits each coordinate
+into an integer part and a 6-bit fraction, clamps at the far edge (for
+``u >= U_p - 1`` we use ``u = U_p - 2`` and ``fu = 64``), and forms the four
+corners ``(u, v)``, ``(u+1, v)``, ``(u, v+1)`` and ``(u+1, v+1)``. Because
+the bank is ``{v[0], u[0]}``, the four corners of one plane always land in
+four different banks. Without the clamp, a coordinate at the last texel
+would put two corners in one bank (design review DR-5). The weights are the
+exact 13-bit products of the two factors.
+
+The window holds 16 pending reads as four per-bank queues of four entries.
+A plane's four corners enter together, one in each queue. Each entry keeps
+its buffer, word, weight, a pending bit, a captured word and its same-word
+bits, which are set when the entry is allocated against every pending entry
+of the same bank, buffer and word.
+
+Each cycle every bank grants its oldest pending entry. The granted word
+retires the winner and every entry in its same-word row, and the pending
+mask is updated for the next cycle. This is the loop that sets the clock:
+an oldest-first pick over four entries, an OR of one row and a mask update,
+followed by the bank address mux and the wire to the SRAM. The SRAM's read
+is registered, so the word returns in the next cycle. It passes the pair's
+2:1 buffer mux and is captured into every entry that the grant retired.
+The blend takes one entry a cycle in query order (plane 0, 1, 2 and banks 0
+to 3 within a plane), and the entry is freed then.
+
+The gather tells the loader which buffers are still in use. A buffer counts
+as busy while any query bound to it, from the moment the corner unit accepts
+it, still has a read that has not been granted. The same signal enables the
+buffer's clock gate.
+
+Blend
+-----
+
+The blend multiplies each of the 16 signed channels of a corner by its
+unsigned weight and adds the product into a 22-bit signed accumulator per
+channel. The largest sum is 3 x 4096 x 128 = 1,572,864, which fits in 22
+bits. After the twelfth corner the sum is divided by 4096 with round half to
+even and saturated to INT8. That takes 12 cycles a query, and the result
+waits in an output register so that the next query's corners can start at
+once.
+
+MLP
+---
+
+The lanes form two groups of ``L`` lanes. The first group runs layer one of
+query ``n`` while the second runs layer two of query ``n - 1``, in slots of
+``T`` cycles. Each layer keeps 16 INT32 accumulators, which start from the
+bias. The lanes take the MACs in input-major order, so at 32 lanes lane
+``j`` multiplies input ``i`` by ``W[j][i]`` in cycle ``i`` of the slot. Below
+32 lanes the products are rotated onto the accumulators.
+
+Each cycle one 256-bit row is read from the weight macro, registered, and
+sent to every lane. A row holds ``L`` layer-one and ``L`` layer-two weights.
+Layer one's sums are shifted right by the configured shift with round half
+to even, then ReLU and saturation give the hidden vector, which is
+registered. That step does not fit in the cycle of a MAC (design review
+DR-2), so layer two runs two cycles behind layer one, and the row layout
+carries the offset. The layout is given in the interface document.
+
+When a finished query's logits cannot be handed to the argmax, the MLP
+stalls. The slot counter, the captured row and the accumulators freeze, and
+the weight macro reads the row on its output again, because its read is
+registered and a frozen address alone would lose a row (design review
+DR-3).
+
+The INT32 accumulators and the argmax compares are the widest carry chains
+in the block. Their adder structure was chosen with "Lecture 4: Adders"
+(Stanford Computer Systems Laboratory), sections "Logarithmic Solutions"
+and "Many Types of Tree Adders". The glitch activity that unbalanced arrival
+times cause in the lanes is discussed in "An Active Glitch Elimination
+Technique for FPGAs" (Lamoureux, Lemieux and Wilton), and is the reason the
+products are registered before they enter the accumulators.
+
+Argmax and result
+-----------------
+
+The argmax compares the 16 signed logits and keeps the lowest class on a
+tie. The result sender packs ``{tag, 12 zero bits, class, logit}`` and keeps
+``res_valid`` and ``res_data`` in registers behind a skid buffer.
+
+Memories
+--------
+
+=====================  ===================  =====  ==============  ==========================
+Instance               Macro                Count  Size (um)       Use
+=====================  ===================  =====  ==============  ==========================
+``u_buf0.u_bank*``,    ``fakeram_256x128``  8      16.72 x 84.0    Tile banks, one texel
+``u_buf1.u_bank*``                                                 (16 INT8 channels) a word
+``u_mlp.u_weights``    ``fakeram7_64x256``  1      33.25 x 46.8    MLP weight rows
+=====================  ===================  =====  ==============  ==========================
+
+Both macros are single-port with a registered read. Their only Liberty view
+is typical, with 218 ps from clock to output, so timing adds a 10% derate
+and counts 240 ps. All their pins are on the left edge on M4. The kit has no
+usable model of either (the tile bank's ORs writes and the weight macro's is
+empty), so the project has its own behavioural models. Like the kit's, they
+drive X on the read data after a cycle without an access, and no logic
+relies on the output holding. The bank wrapper asserts that a read and a
+write never meet.
+
+Each bank holds ``base_p + ceil(U_p / 2) ceil(V_p / 2)`` words of each plane.
+A 12 x 12 x 24 tile needs 13 x 13, 13 x 25 and 13 x 25 texels, which is 49 +
+91 + 91 = 231 of the 256 words in the fullest bank.
+
+Clocks, reset and modes
+-----------------------
+
+There is one clock, ``clk``, named ``core_clk`` in the constraints. The
+modes are ``func`` (``scan_en`` held at 0, 889 ps) and ``shift`` (``scan_en``
+held at 1, 10 ns). Scan is full, with eight chains stitched by location
+after global placement.
+
+The reset is synchronous. ``rst_n`` passes two registers before it reaches
+the logic, which gives the reset net a whole cycle to fan out to about 7,500
+flops. Every clock gate's enable is forced on while the logic is in reset,
+so one cycle of internal reset clears every register, and the minimum reset
+length is one cycle of ``rst_n``. The ready and valid outputs are ANDed with
+the internal reset, so they are low whenever the logic behind them is in
+reset.
+
+Every gated clock comes from ``hb_clock_gate``, an ICG cell whose test
+enable is ``scan_en``. Each tile buffer is gated off when it is neither
+loading nor read, each lane group when its slot holds no query, and the
+accumulators and row register when the MLP stalls.
+
+Timing budget
+-------------
+
+At the SS corner (0.63 V, 100 C) a cycle is 889 ps, less 27 ps of setup
+uncertainty and 5% OCV. The paths we expect to bind are listed below.
+
+====================================  =============================================
+Path                                  Budget
+====================================  =============================================
+Grant to bank address                 About 450 ps: pick, mux, wire to the bank
+                                      channel and the SRAM's setup
+Bank read to capture                  240 ps clock to output, the 128-bit bus
+                                      from the channel and the 2:1 mux
+Weight row to lanes                   Registered row, fanned out to 32 lanes
+Texel and query inputs                445 and 355 ps arrive outside, so inputs go
+                                      straight into skid-buffer registers
+Result outputs                        400 ps outside, so ``res_*`` come from
+                                      registers
+====================================  =============================================
+
+Floorplan and power
+-------------------
+
+The outline is a rectangle of about 1.6:1 with the long side east-west, at
+56% utilization at floorplan (standard cells and macros over the core area).
+The macros take 8 x 16.72 x 84.0 + 33.25 x 46.8 = 12,792 um2. With about
+7,500 um2 of cells the core is near 240 x 150 um. The exact outline follows
+from the first synthesis and is frozen at RTL freeze.
+
+The eight tile banks stand in a row along the north edge as four facing
+pairs: bank ``k`` of buffer 0 mirrored, a channel, and bank ``k`` of buffer
+1, so that their pins face the channel. Each channel holds its pair's hold
+buffers and 2:1 read mux and sends one 128-bit bus south. A channel in the
+middle of the bank row takes the query and texel pins and holds the packet
+front end and the loader. The gather and blend lie in the logic strip under
+the middle of the bank row, where the read buses meet. The MLP lies east of
+them, with the weight macro in the south-east corner at R0 or MX (never MY,
+which would turn its pins to the core edge; design review DR-7), and a
+pin-access channel on its west side. The argmax and result sender sit on
+the south edge under the MLP beside the result pins. The scan pins are on
+the west edge.
+
+Signals use M1 to M7. The supply straps are on M8 and M9 over the
+standard-cell rails, with via stacks down to the rails and to the macros'
+M4 supply pins, and the block's supply pins are its M9 straps. For IR
+analysis each tile bank draws 2.0 mW and the weight macro 2.5 mW, and the
+static drop must stay within 3% per rail.
+
+Verification
+------------
+
+A Python reference model (``model/hornbill_occ_model.py``) implements the
+interface document at the level of the streams and writes the vectors in
+``tests/cases``. The self-checking testbench (``tb/``) has its own model,
+written from the interface document, and runs the workload and the directed
+cases listed in the design review table. The workload run measures the query
+interval and gives the activity for power.

@@ -1,0 +1,74 @@
+include = "signoff/hornbill_occ.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/hornbill_occ.v"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/hornbill_occ_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hornbill_occ_shift.sdc"]
+
+# macros with own behavioural models
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[power]
+workload = "test=workload"
+
+# port budgets beyond the specification's streams
+[[timing.port]]
+name = ["rst_n", "scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.4445]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.4445]
+
+[[timing.port]]
+name = ["tex_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = ["qry_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["rst_n", "scan_en", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 5.0]
