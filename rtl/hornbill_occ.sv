@@ -29,10 +29,14 @@ module hornbill_occ
   // reset pipeline
   logic reset_stage1_n;
   logic core_rst_n;
+  logic port_rst_n;
 
+  // The port gating takes its own copy of the last stage, because the core
+  // copy drives the whole reset tree and arrives too late for the ports.
   always_ff @(posedge clk) begin
     reset_stage1_n <= rst_n;
     core_rst_n <= reset_stage1_n;
+    port_rst_n <= reset_stage1_n;
   end
 
   // scan chains are stitched after placement
@@ -117,9 +121,9 @@ module hornbill_occ
   logic         loader_tex_ready;
   logic         sender_res_valid;
 
-  assign qry_ready = pkt_qry_ready & core_rst_n;
-  assign tex_ready = loader_tex_ready & core_rst_n;
-  assign res_valid = sender_res_valid & core_rst_n;
+  assign qry_ready = pkt_qry_ready & port_rst_n;
+  assign tex_ready = loader_tex_ready & port_rst_n;
+  assign res_valid = sender_res_valid & port_rst_n;
   assign query_done = logit_valid & logit_ready;
 
   hb_pkt_rx u_pkt_rx (
