@@ -38,6 +38,11 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*_ASAP7_75t_*"]
 # installation, which lies outside their own folder.
 read_sdc -read_dir $::env(SDC_SOURCE_DIR) $::env(SDC_FILE)
 
+# Synthesis aims 120 ps inside the clock. Built to the full period it spends
+# the slack on area, and the multipliers then end 50 to 100 ps short once
+# placement, scan flops and the clock tree add their share.
+set_clock_uncertainty -setup [expr {27 + 120}] [all_clocks]
+
 synthesize -stages $out_dir/stages
 
 write_netlist -flat -paths $out_dir/hornbill_occ.v
