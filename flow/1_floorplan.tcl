@@ -1,0 +1,232 @@
+# Floorplan: outline, macros, rows, taps and pins
+
+source $::env(FLOW_ROOT)/flow/settings.tcl
+source $::env(FLOW_ROOT)/flow/checks.tcl
+set_thread_count $thread_count
+
+# Netlist and constraints
+source $::env(FLOW_ROOT)/flow/libraries.tcl
+read_physical_libraries
+read_verilog $::env(NETLIST)
+link_design hornbill_occ
+read_sdc_strict $::env(FLOW_SDC)
+check_constraints
+
+# Outline from the netlist's area
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+foreach library [[ord::get_db] getLibs] {
+  if {[set site [$library findSite $site_name]] ne "NULL"} {
+    break
+  }
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+if {$core_width ne "" && $core_height ne ""} {
+  set width $core_width
+  set height $core_height
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+  set width [expr {sqrt($core_area * $aspect_ratio)}]
+  set height [expr {$core_area / $width}]
+}
+set width [expr {round($width / $site_width) * $site_width}]
+set height [expr {round($height / $row_height) * $row_height}]
+set die_width [expr {$width + 2 * $core_margin}]
+set die_height [expr {$height + 2 * $core_margin}]
+puts [format "Cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
+puts [format "Core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
+  $width $height $die_width $die_height [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
+
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $width}] [expr {$core_margin + $height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Macro placement
+#
+# The bank row runs along the north edge: each facing pair is bank k of
+# buffer 0 mirrored (pins east), a channel, then bank k of buffer 1 (pins
+# west). Back sides of neighbouring pairs abut, and the outer banks sit flush
+# with the core edges so that no sliver of rows is left beside them.
+set core_left [expr {$core_margin}]
+set core_right [expr {$core_margin + $width}]
+set core_bottom [expr {$core_margin}]
+set core_top [expr {$core_margin + $height}]
+
+proc snap_down {value step origin} {
+  return [expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}]
+}
+
+proc snap_up {value step origin} {
+  return [expr {$origin + ceil(($value - $origin) / $step - 1e-6) * $step}]
+}
+
+# Moves a placed macro up or down by less than one M4 pitch so that its
+# signal pins sit on M4 tracks.
+proc put_pins_on_track {inst direction} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer M4]
+  set tracks [$block findTrackGrid $layer]
+  lassign [$tracks getGridPatternY 0] origin count pitch
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      set box [$iterm getBBox]
+      set center [expr {([$box yMin] + [$box yMax]) / 2}]
+      set offset [expr {($center - $origin) % $pitch}]
+      if {$direction eq "up" && $offset} {
+        set offset [expr {$offset - $pitch}]
+      }
+      set location [$inst getLocation]
+      $inst setLocation [lindex $location 0] [expr {[lindex $location 1] - $offset}]
+      return
+    }
+  }
+}
+
+proc find_macro {pattern master} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [regexp $pattern [$inst getName]]} {
+      return $inst
+    }
+  }
+  fail "no $master instance matches $pattern"
+}
+
+proc place_at {inst x y orient direction} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  put_pins_on_track $inst $direction
+  $inst setPlacementStatus FIRM
+}
+
+set bank_master [[ord::get_db] findMaster fakeram_256x128]
+set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
+set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
+set free_width [expr {$width - 8 * $bank_width}]
+set middle_channel [expr {$free_width * $middle_channel_share / (4 + $middle_channel_share)}]
+set pair_channel [expr {($free_width - $middle_channel) / 4}]
+if {$pair_channel - 2 * $macro_halo - 2 * $site_width < $min_row_width} {
+  fail [format "bank channels of %.2f um leave rows too short for taps" $pair_channel]
+}
+puts [format "Bank channels %.2f um, middle channel %.2f um" $pair_channel $middle_channel]
+
+# Pairs 0 and 1 are laid from the west edge and pairs 3 and 2 from the east
+# edge, so that snapping to sites only ever widens the middle channel.
+set bank_y [expr {$core_top - $bank_height}]
+set x $core_left
+for {set k 0} {$k < 2} {incr k} {
+  set west [find_macro "u_buf0\\W+u_bank$k\\M" fakeram_256x128]
+  set east [find_macro "u_buf1\\W+u_bank$k\\M" fakeram_256x128]
+  place_at $west [snap_up $x $site_width $core_left] $bank_y MY down
+  set x [expr {double([[$west getBBox] xMax]) / $dbu + $pair_channel}]
+  place_at $east [snap_up $x $site_width $core_left] $bank_y R0 down
+  set x [expr {double([[$east getBBox] xMax]) / $dbu}]
+}
+set middle_left $x
+set x $core_right
+for {set k 3} {$k > 1} {incr k -1} {
+  set west [find_macro "u_buf0\\W+u_bank$k\\M" fakeram_256x128]
+  set east [find_macro "u_buf1\\W+u_bank$k\\M" fakeram_256x128]
+  place_at $east [snap_down [expr {$x - $bank_width}] $site_width $core_left] $bank_y R0 down
+  set x [expr {double([[$east getBBox] xMin]) / $dbu - $pair_channel}]
+  place_at $west [snap_down [expr {$x - $bank_width}] $site_width $core_left] $bank_y MY down
+  set x [expr {double([[$west getBBox] xMin]) / $dbu}]
+}
+set middle_right $x
+
+# The weight macro stands in the south-east corner with its pins facing west.
+set weights [find_macro "u_mlp\\W+u_weights\\M" fakeram7_64x256]
+set weight_width [expr {double([[$weights getMaster] getWidth]) / $dbu}]
+set weight_height [expr {double([[$weights getMaster] getHeight]) / $dbu}]
+set weight_x [snap_down [expr {$core_right - $weight_width}] $site_width $core_left]
+set weight_y $core_bottom
+place_at $weights $weight_x $weight_y R0 up
+set weight_y [expr {double([lindex [$weights getLocation] 1]) / $dbu}]
+check_macros
+
+# Rows, keep-outs and taps
+#
+# The weight macro's pin-access channel is a hard blockage with no rows.
+# Row pieces left shorter than a tap span become blockages too.
+proc cut_rows_at {box} {
+  set block [ord::get_db_block]
+  lassign $box left bottom right top
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= $bottom || [$row_box yMin] >= $top ||
+        [$row_box xMax] <= $left || [$row_box xMin] >= $right} {
+      continue
+    }
+    set site [$row getSite]
+    set step [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set row_left [$row_box xMin]
+    set row_right [$row_box xMax]
+    set y [$row_box yMin]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($left - $row_left) / $step}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $row_left $y $orient HORIZONTAL $west_sites $step
+    }
+    set east_start [expr {$row_left + (($right - $row_left + $step - 1) / $step) * $step}]
+    set east_sites [expr {($row_right - $east_start) / $step}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_start $y $orient HORIZONTAL $east_sites $step
+    }
+  }
+}
+
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+set channel_box [lmap value [list [expr {$weight_x - $weight_pin_channel}] $core_bottom $weight_x \
+  [expr {$weight_y + $weight_height + $macro_halo}]] {expr {round($value * $dbu)}}]
+odb::dbBlockage_create $block {*}$channel_box
+cut_rows_at $channel_box
+
+set short_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box dx] < $min_row_width * $dbu} {
+    odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    odb::dbRow_destroy $row
+    incr short_rows
+  }
+}
+puts "Short row pieces blocked: $short_rows"
+
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
+
+# Pins
+#
+# Query and texel pins enter the middle channel of the bank row, results
+# leave on the south edge under the MLP and argmax, and scan is on the west.
+proc port_names {pattern} {
+  return [lmap port [get_ports $pattern] {get_property $port name}]
+}
+set north_pins [concat [port_names clk] [port_names rst_n] [port_names qry_*] [port_names tex_*]]
+set south_pins [port_names res_*]
+set west_pins [port_names scan_*]
+set south_from [expr {$die_width / 2}]
+set south_to [expr {$weight_x - $weight_pin_channel}]
+set west_to [expr {$bank_y - $macro_halo}]
+set_io_pin_constraint -pin_names $north_pins -region top:$middle_left-$middle_right
+set_io_pin_constraint -pin_names $south_pins -region bottom:$south_from-$south_to
+set_io_pin_constraint -pin_names $west_pins -region left:$core_bottom-$west_to
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+report_design_area
+save_stage 1_floorplan

@@ -1,0 +1,55 @@
+# Power grid: M1/M2 rails, M8/M9 straps, via stacks to rails and macros
+
+source $::env(FLOW_ROOT)/flow/settings.tcl
+source $::env(FLOW_ROOT)/flow/checks.tcl
+set_thread_count $thread_count
+read_db $::env(FLOW_DIR)/1_floorplan.odb
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard-cell grid
+#
+# The M9 straps are the block's supply pins and reach the rails through
+# stacks held to two cut columns, because a full-width stack under a 1.6 um
+# strap would take every vertical track beneath it on M3 and M5. Every cut
+# of a stack keeps a 0.114 um pitch, since pdngen's default V6 arrays stand
+# closer than the 45 nm that the sign-off deck asks for.
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_layer_top
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer $supply_layer_top -width $strap_width -pitch $strap_pitch \
+  -offset [expr {$strap_pitch / 4}] -spacing [expr {$strap_pitch / 2 - $strap_width}] -starts_with POWER
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers [list M2 $supply_layer_top] -max_columns $stack_max_columns -cut_pitch $stack_cut_pitch
+
+# M8 mesh
+#
+# The M8 straps sit in a grid of their own, centred on a rail of their own
+# net and narrow enough to clear the other net's stacks one row away. In the
+# rail grid, pdngen takes M8 as the first strap layer above the rails and
+# stops with PDN-0179, since no M2 to M8 via can exist. Rails of odd rows
+# from the core's bottom edge are VDD, so VDD straps start on row 9 and VSS
+# straps lie 19 rows above them.
+set block [ord::get_db_block]
+set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / [$block getDbUnitsPerMicron]}]
+define_pdn_grid -name mesh -voltage_domains CORE
+add_pdn_stripe -grid mesh -layer $supply_layer_bottom -width $mesh_width -pitch $strap_pitch \
+  -offset [expr {9 * $row_height}] -spacing [expr {19 * $row_height - $mesh_width}] -starts_with POWER
+add_pdn_connect -grid mesh -layers [list $supply_layer_bottom $supply_layer_top] -cut_pitch $stack_cut_pitch
+
+# Macro grids
+#
+# The macros' supply pins are horizontal M4 bars, so they join the M9 straps
+# that cross them through a stack of their own.
+foreach master {fakeram_256x128 fakeram7_64x256} {
+  define_pdn_grid -macro -cells $master -name $master -voltage_domains CORE \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  add_pdn_connect -grid $master -layers [list M4 $supply_layer_top] -max_columns $stack_max_columns -cut_pitch $stack_cut_pitch
+}
+
+pdngen
+check_supplies
+save_stage 2_power_grid

@@ -1,0 +1,12 @@
+# Picture of a layout from its DEF
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/fakeram_256x128.lef
+read_lef $platform_dir/lef/fakeram7_64x256.lef
+read_def $::env(LAYOUT_DEF)
+
+save_image -resolution 0.15 $::env(LAYOUT_PNG)
