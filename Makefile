@@ -13,11 +13,28 @@ export FLOW_SDC ?= $(ROOT)/constraints/hornbill_occ_flow.sdc
 # Place-and-route command that runs one Tcl script; the tool include sets it.
 PNR_RUN ?= $(error PNR_RUN is not set, tools/tools.mk gives it)
 
-.PHONY: all ci floorplan power_grid scan_swap global_place place picture check_floorplan check_floorplan_cases FORCE
+.PHONY: all ci model_tests signoff_function signoff_early equiv_placed floorplan power_grid scan_swap global_place place picture check_floorplan check_floorplan_cases FORCE
 all: place
 
 # Continuous integration
-ci: check_floorplan check_floorplan_cases
+SIGNOFF_CONFIG := $(ROOT)/signoff/hornbill_occ.toml
+SIGNOFF_OUT := $(BUILD)/signoff
+
+ci: model_tests signoff_function place equiv_placed signoff_early check_floorplan check_floorplan_cases
+
+model_tests:
+	cd $(ROOT) && PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+
+# lock, design, bench and mutants need only the sources
+signoff_function:
+	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+# constraints and taps on the placed design, in every mode and corner
+signoff_early: $(FLOW_DIR)/5_detail_place.stamp
+	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_detail_place.def --out $(SIGNOFF_OUT)/early
+
+equiv_placed: $(FLOW_DIR)/5_detail_place.stamp
+	$(MAKE) -f $(ROOT)/Makefile equiv EQUIV_NETLIST=$(FLOW_DIR)/5_detail_place.v
 
 FLOW_COMMON := $(ROOT)/flow/settings.tcl $(ROOT)/flow/checks.tcl $(ROOT)/flow/libraries.tcl
 # the flow SDC and the files it sources beside it
