@@ -1,10 +1,8 @@
-// Texel loader. Texels are written into the tile buffers in the cycle after
-// they are taken, so the stream never stalls once a set has started and the
-// registered tex_ready only has to decide whether a new set may start: that
-// needs a queued GEOMETRY and a free next buffer. The first texel of a set
-// pops the geometry queue and claims the buffer, and tex_last closes it. The
-// read side moves to the other buffer on a TILE, and the old buffer is free
-// again once the gather has no read pending on it.
+// Texel loader. A texel is written into its tile buffer in the cycle after it
+// is taken, so a set that has started never stalls, and the registered
+// tex_ready only decides whether the next set may start, which needs a queued
+// GEOMETRY and a free buffer. A TILE moves the read side to the other buffer,
+// and the old one is free again once the gather has no read pending on it.
 module hb_tex_rx
   import hb_pkg::*;
 (
@@ -45,47 +43,15 @@ module hb_tex_rx
 
   buf_state_t buf_state [2];
 
-  // geometry of a GEOMETRY packet
-  logic [6:0] u_extent [3];
-  logic [6:0] v_extent [3];
-  logic [7:0] u_plus_one [3];
-  logic [7:0] v_plus_one [3];
-  logic [5:0] pitch [3];
-  logic [5:0] half_rows [3];
-  logic [7:0] plane_words [3];
-  tile_geom_t pushed_geom;
-
-  always_comb begin
-    for (int plane = 0; plane < 3; plane++) begin
-      u_extent[plane] = geom_data[14*plane +: 7];
-      v_extent[plane] = geom_data[14*plane + 7 +: 7];
-      u_plus_one[plane] = {1'b0, u_extent[plane]} + 8'd1;
-      v_plus_one[plane] = {1'b0, v_extent[plane]} + 8'd1;
-      pitch[plane] = u_plus_one[plane][6:1];
-      half_rows[plane] = v_plus_one[plane][6:1];
-      plane_words[plane] = 8'(pitch[plane] * half_rows[plane]);
-    end
-  end
-
-  assign pushed_geom.top.u_extent = u_extent[0];
-  assign pushed_geom.top.v_extent = v_extent[0];
-  assign pushed_geom.top.pitch = pitch[0];
-  assign pushed_geom.top.base = 8'd0;
-  assign pushed_geom.front.u_extent = u_extent[1];
-  assign pushed_geom.front.v_extent = v_extent[1];
-  assign pushed_geom.front.pitch = pitch[1];
-  assign pushed_geom.front.base = plane_words[0];
-  assign pushed_geom.side.u_extent = u_extent[2];
-  assign pushed_geom.side.v_extent = v_extent[2];
-  assign pushed_geom.side.pitch = pitch[2];
-  assign pushed_geom.side.base = plane_words[0] + plane_words[1];
-
   // geometry queue
-  tile_geom_t queue [2];
-  logic       queue_head;
-  logic [1:0] queue_count;
-  logic       push;
-  logic       pop;
+  // Entries keep the packet's extents, and pitch and base are formed from the
+  // head as a set takes it, which keeps the multipliers off the path from the
+  // packet front end and halves the queue.
+  logic [41:0] queue [2];
+  logic        queue_head;
+  logic [1:0]  queue_count;
+  logic        push;
+  logic        pop;
 
   assign geom_ready = queue_count != 2'd2;
   assign push = geom_valid & geom_ready;
@@ -102,9 +68,49 @@ module hb_tex_rx
 
   always_ff @(posedge clk) begin
     if (push) begin
-      queue[queue_head ^ queue_count[0]] <= pushed_geom;
+      queue[queue_head ^ queue_count[0]] <= geom_data;
     end
   end
+
+  // geometry of the head entry
+  logic [41:0] head;
+  logic [6:0]  u_extent [3];
+  logic [6:0]  v_extent [3];
+  logic [7:0]  u_plus_one [3];
+  logic [7:0]  v_plus_one [3];
+  logic [5:0]  pitch [3];
+  logic [5:0]  half_rows [3];
+  logic [7:0]  plane_words [2];
+  tile_geom_t  head_geom;
+
+  assign head = queue[queue_head];
+
+  always_comb begin
+    for (int plane = 0; plane < 3; plane++) begin
+      u_extent[plane] = head[14*plane +: 7];
+      v_extent[plane] = head[14*plane + 7 +: 7];
+      u_plus_one[plane] = {1'b0, u_extent[plane]} + 8'd1;
+      v_plus_one[plane] = {1'b0, v_extent[plane]} + 8'd1;
+      pitch[plane] = u_plus_one[plane][6:1];
+      half_rows[plane] = v_plus_one[plane][6:1];
+    end
+    for (int plane = 0; plane < 2; plane++) begin
+      plane_words[plane] = 8'(pitch[plane] * half_rows[plane]);
+    end
+  end
+
+  assign head_geom.top.u_extent = u_extent[0];
+  assign head_geom.top.v_extent = v_extent[0];
+  assign head_geom.top.pitch = pitch[0];
+  assign head_geom.top.base = 8'd0;
+  assign head_geom.front.u_extent = u_extent[1];
+  assign head_geom.front.v_extent = v_extent[1];
+  assign head_geom.front.pitch = pitch[1];
+  assign head_geom.front.base = plane_words[0];
+  assign head_geom.side.u_extent = u_extent[2];
+  assign head_geom.side.v_extent = v_extent[2];
+  assign head_geom.side.pitch = pitch[2];
+  assign head_geom.side.base = plane_words[0] + plane_words[1];
 
   // stream handshake
   logic texel_fire;
@@ -121,8 +127,7 @@ module hb_tex_rx
   assign first_texel = texel_fire & ~set_open;
   assign pop = first_texel;
 
-  // A buffer that is free after this edge. Only the loader's next buffer can
-  // be claimed at this edge, and never by a set that would need it again.
+  // buffers free after this edge
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       free_next[b] = buf_state[b] == BUF_FREE | (buf_state[b] == BUF_DRAINING & ~buf_busy[b]);
@@ -194,14 +199,14 @@ module hb_tex_rx
 
   assign u_next = u + 7'd1;
   assign v_next = v + 7'd1;
-  assign row_end = u_next == plane_u_extent;
-  assign plane_end = v_next == plane_v_extent;
   assign pair_row_word = row_word + {2'b00, plane_pitch};
 
   // Texel (u, v) of a plane lies at word base + (v / 2) * pitch + u / 2.
   // row_word follows base + (v / 2) * pitch and word adds u / 2, so every
-  // step is an increment or a reload. Extents are at least 2, so the first
-  // texel of a set never ends a row.
+  // step is an increment or a reload. row_end and plane_end mark the last
+  // texel of a row and of a plane one step ahead, to keep the extent compare
+  // out of the word update. Extents are at least 2, so a new row or plane
+  // never starts on its last texel.
   always_ff @(posedge clk) begin
     if (first_texel) begin
       plane <= 2'd0;
@@ -209,14 +214,19 @@ module hb_tex_rx
       v <= 7'd0;
       word <= 8'd0;
       row_word <= 8'd0;
+      row_end <= head_geom.top.u_extent == 7'd2;
+      plane_end <= 1'b0;
       past_count <= 1'b0;
     end else if (texel_fire & ~past_count) begin
       if (!row_end) begin
         u <= u_next;
         word <= word + 8'(u[0]);
+        row_end <= u_next + 7'd1 == plane_u_extent;
       end else if (!plane_end) begin
         u <= 7'd0;
         v <= v_next;
+        row_end <= 1'b0;
+        plane_end <= v_next + 7'd1 == plane_v_extent;
         if (v[0]) begin
           row_word <= pair_row_word;
           word <= pair_row_word;
@@ -227,6 +237,8 @@ module hb_tex_rx
         plane <= plane + 2'd1;
         u <= 7'd0;
         v <= 7'd0;
+        row_end <= 1'b0;
+        plane_end <= 1'b0;
         row_word <= next_plane_base;
         word <= next_plane_base;
       end else begin
@@ -238,7 +250,7 @@ module hb_tex_rx
   // set geometry, copied by the tile buffer
   always_ff @(posedge clk) begin
     if (first_texel) begin
-      geom_load_data <= queue[queue_head];
+      geom_load_data <= head_geom;
     end
   end
 
@@ -342,5 +354,7 @@ module hb_tex_rx
     buf_busy[1] |-> buf_state[1] == BUF_CLOSED || buf_state[1] == BUF_DRAINING);
   a_address_in_plane: assert property (@(posedge clk) disable iff (!rst_n)
     set_open && !past_count |-> u < plane_u_extent && v < plane_v_extent);
+  a_row_end: assert property (@(posedge clk) disable iff (!rst_n)
+    set_open && !past_count |-> row_end == (u_next == plane_u_extent) && plane_end == (v_next == plane_v_extent));
 
 endmodule
