@@ -65,9 +65,10 @@ A scan flop's clock to output at the fast corner is about 40 ps, so with the
 short when the clocks are level. Clocking the SRAM early closes part of
 that gap with no buffer on the input, and hold repair buffers the rest in
 the channels beside the banks. The lead shrinks to roughly half at the fast
-corner, where the whole tree is faster. The tile banks get less of it than
-the weight SRAM (15 to 20 ps at the slow corner), because their gate moves
-in whole levels and only while its enables keep their margin.
+corner, where the whole tree is faster. The tile banks' lead depends on
+where the builder put their gate, because the gate moves in whole levels
+and only while its enables keep their margin. On the current layout both
+gates landed within 10 ps of the aim.
 
 The lead comes out of the paths into the SRAMs. The longest of them takes
 about 615 ps at the slow corner, so with the SRAM's 50 ps setup, 27 ps of
@@ -114,3 +115,23 @@ SRAM is not on the clock, or the report cannot be written.
 
 The SRAMs have only a typical Liberty view, which the SDC derates by 10% on
 both sides. Every figure on an SRAM path is therefore an estimate.
+
+Measured tree
+-------------
+
+These figures come from ``scripts/clock_report.tcl`` on the routed and
+extracted layout (stage ``6_final``).
+
+=====================================  ===========  ===========
+Figure                                 Slow corner  Fast corner
+=====================================  ===========  ===========
+Insertion delay, least to largest      214-242 ps   130-147 ps
+Mean insertion delay                   225.5 ps     137.2 ps
+Register skew                          28.7 ps      16.9 ps
+Farthest port register from the mean   9.8 ps       7.3 ps
+Tile banks against the mean            -26..-31 ps  -13..-18 ps
+Weight SRAM against the mean           -24.7 ps     -12.0 ps
+=====================================  ===========  ===========
+
+The largest clock slew at a register pin is 34.8 ps, and none of the 479
+port registers lies more than 10 ps from the mean at either corner.

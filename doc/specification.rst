@@ -31,8 +31,8 @@ Unit          Module            Job                                             
 Packet RX     ``hb_pkt_rx``     Query-stream skid buffer, decode, configuration        2,000
                                 writes, TILE and GEOMETRY hand-off, drain before a
                                 configuration change
-Texel loader  ``hb_tex_rx``     Texel-stream skid buffer, geometry queue, texel        1,000
-                                addressing, buffer state
+Texel loader  ``hb_tex_rx``     Texel registers, geometry queue, texel addressing,     1,000
+                                buffer state
 Tile buffer   ``hb_tile_buf``   Four ``hb_sram_256x128`` banks, clock gate, own        1,500
 (two)                           copy of the geometry                                  (both)
 Gather        ``hb_gather``     Corner unit, 16-entry window, one-cycle grant with     7,000
@@ -88,11 +88,12 @@ four different banks. Without the clamp, a coordinate at the last texel
 would put two corners in one bank (design review DR-5). The weights are the
 exact 13-bit products of the two factors.
 
-The window holds 16 pending reads as four per-bank queues of four entries.
-A plane's four corners enter together, one in each queue. Each entry keeps
-its buffer, word, weight, a pending bit, a captured word and its same-word
-bits, which are set when the entry is allocated against every pending entry
-of the same bank, buffer and word.
+The window holds 16 pending reads as four per-bank queues of four entries,
+organized as four plane slots. A plane's four corners enter together, one
+in each queue. Each entry keeps its word, weight, a pending bit, a captured
+word and its same-word bits, which are set when the entry is allocated
+against every pending entry of the same bank, buffer and word. The buffer
+and the tag are kept once for each plane slot.
 
 Each cycle every bank grants its oldest pending entry. The granted word
 retires the winner and every entry in its same-word row, and the pending
@@ -102,7 +103,14 @@ followed by the bank address mux and the wire to the SRAM. The SRAM's read
 is registered, so the word returns in the next cycle. It passes the pair's
 2:1 buffer mux and is captured into every entry that the grant retired.
 The blend takes one entry a cycle in query order (plane 0, 1, 2 and banks 0
-to 3 within a plane), and the entry is freed then.
+to 3 within a plane). A plane slot is freed when its last corner moves to
+the gather's output register.
+
+Note that the merge does not fire in this design. The corner unit enters
+one plane a cycle, so each bank queue gets at most one new entry a cycle,
+and every bank grants every cycle, so no bank ever holds two pending
+entries. The merge logic is kept as specified, and it would serve if a later
+change let reads wait (design review G-1).
 
 The gather tells the loader which buffers are still in use. A buffer counts
 as busy while any query bound to it, from the moment the corner unit accepts
@@ -145,9 +153,14 @@ registered and a frozen address alone would lose a row (design review
 DR-3).
 
 The INT32 accumulators and the argmax compares are the widest carry chains
-in the block. Their adder structure was chosen with "Lecture 4: Adders"
-(Stanford Computer Systems Laboratory), sections "Logarithmic Solutions"
-and "Many Types of Tree Adders". The glitch activity that unbalanced arrival
+in the block. Their structures were chosen with "Lecture 4: Adders"
+(Stanford Computer Systems Laboratory). The accumulators add through a
+Han-Carlson prefix adder (sections "Sparse Trees" and "Full vs. Sparse
+Trees"), which halves the wires and cells of a full Kogge-Stone tree for
+one more level. The argmax compare needs only the carry out of a
+subtraction, so it is the generate and propagate tree alone, without the
+carry-down tree (sections "Tree Logic For Logarithm Time Adders" and "Tree
+Adders: Radix 2"). The glitch activity that unbalanced arrival
 times cause in the lanes is discussed in "An Active Glitch Elimination
 Technique for FPGAs" (Lamoureux, Lemieux and Wilton), and is the reason the
 products are registered before they enter the accumulators.
@@ -219,7 +232,8 @@ Bank read to capture                  240 ps clock to output, the 128-bit bus
                                       from the channel and the 2:1 mux
 Weight row to lanes                   Registered row, fanned out to 32 lanes
 Texel and query inputs                445 and 355 ps arrive outside, so inputs go
-                                      straight into skid-buffer registers
+                                      straight into registers (the query stream's
+                                      skid buffer, the loader's write registers)
 Result outputs                        400 ps outside, so ``res_*`` come from
                                       registers
 ====================================  =============================================

@@ -1,0 +1,60 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+by reviewers who had no part in it. They worked concrete cases through the
+plan and reported only faults they could show. A second reading of the plan
+and the requirements added case R2-1, and building the gather added G-1.
+Each fault below has its fix and the test or run that covers it. The bench
+runs are named by their ``+test`` argument (``design.json``).
+
+========  ========  =============================================  ==============================================  ==============================
+ID        Severity  Failing case                                   Fix                                             Covered by
+========  ========  =============================================  ==============================================  ==============================
+DR-1      serious   The query interval was locked at 16 cycles,    16 holds at the planned 32 lanes. The bench     ``workload`` run (prints
+                    but LANES may be 24 to 32. At 28 lanes a       prints ``FIGURE lanes``, and a move of LANES    ``query_interval_cycles``,
+                    query takes 19 cycles, which meets the         restates the interval as ceil(512/LANES).       ``workload_queries``,
+                    requirement and fails the lock.                LANES stayed at 32 after trial synthesis.       ``lanes``); the goals check
+DR-2      serious   Layer two needs ``h[0]`` in the cycle after    The hidden vector is registered and layer two   Bench bit-exact in every run,
+                    layer one's last MAC, which leaves one cycle   runs two cycles behind layer one. The row       cross-checked by ``vectors``
+                    for shift, rounding, ReLU, saturation and a    layout carries the offset.                      against the reference model;
+                    MAC.                                                                                           placed timing at SS
+DR-3      serious   On a stall the frozen address makes the        On a stall the macro reads the row on its       ``stalls`` run (``res_ready``
+                    registered macro read the next row again, so   output again. The macro models drive X after    low 1 to 3 cycles at every
+                    one row is lost.                               a cycle without access.                         offset of the 16-cycle slot,
+                                                                                                                   distinct weights in every row)
+DR-4      serious   A TILE released the old buffer while a query   The buffer returns only when no query bound     ``tiles`` run (TILE after 3,
+                    had planes still to enter the window, and a    to it has a read left to grant, counted from    6, 10 and 24 queries with
+                    read and a write could meet on one bank. Two   acceptance by the corner unit. TILE clears the  ``res_ready`` low for 1,000
+                    TILEs in a row pointed queries at a stale set. closed state. The bank wrapper asserts that a   cycles; two TILEs in a row);
+                                                                   read and a write never meet.                    bank wrapper assertion
+DR-5      serious   Corners clamped at the far edge fell two to a  The coordinate is clamped before the corners    ``coords`` run (every plane and
+                    bank.                                          are formed (``u = U_p - 2``, ``fu = 64``).      axis at (U_p - 1) x 64 + f
+                                                                                                                   for f = 0, 1, 32, 63, and
+                                                                                                                   4095)
+DR-6      serious   The loader took whichever geometry was         Each set has its own GEOMETRY in a two-entry    ``geometry`` run (texels lead
+                    current, so a set's geometry depended on the   queue, taken at the set's first texel.          GEOMETRY by 0, 2 and 200
+                    timing between the two streams.                ``tex_ready`` is low while the queue is empty.  cycles; alternating 13-wide
+                                                                                                                   and 5-wide sets)
+DR-7      minor     The weight macro mirrored about the vertical   The weight macro stands at R0 or MX with a      Floorplan check
+                    axis turns its pins to the core edge.          pin-access channel on its west side.            (``make check_floorplan``),
+                                                                                                                   with a mirrored case that
+                                                                                                                   must fail
+DR-8      minor     The case analysis on ``scan_en`` is an         Each mode's case analysis has its reason        Early sign-off on the placed
+                    exception that needs a written reason.         beside it.                                      design, exceptions check
+R2-1      serious   A TILE sent before the current set had         A TILE waits until the current buffer holds a   ``tiles`` run (sets without
+                    closed (a set with no queries, texels late)    closed set, then switches. An empty set still   queries, texels 300 cycles
+                    left the buffer that the loader later closed   takes its turn.                                 late, behind back-to-back
+                    marked ready, so every later set read the                                                      TILEs); ``backpressure`` runs
+                    wrong data.
+G-1       minor     The same-word merge can never fire: the        None. The merge logic is kept as the            Recorded; coverage reaches the
+                    corner unit enters one plane a cycle, one      requirements describe it. Results do not        merge lines but no run sees a
+                    entry in each bank queue, and every bank       depend on it.                                   merge
+                    grants every cycle, so no bank ever holds two
+                    pending entries.
+========  ========  =============================================  ==============================================  ==============================
+
+Budgets recomputed without a fault: macro area 12,792 um2, 231 of 256 words
+in the fullest bank, the 22-bit blend sum (largest 1,572,864), 70.3 and
+51.1 M queries per second against 46.1 M, and the SRAM clock to output of
+240 ps with its derate.
