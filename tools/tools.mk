@@ -46,9 +46,21 @@ SYNTH_SDC := $(TOOLS_ROOT)/constraints/hornbill_occ_func.sdc
 .PHONY: synth equiv
 synth: $(SYNTH_NETLIST)
 
+# Synthesis reruns only when the content of its inputs changes: the stamp
+# beside the synthesis folder is rewritten only when their hashes differ.
+SYNTH_INPUTS := $(RTL_SOURCES) $(wildcard $(TOOLS_ROOT)/constraints/*.sdc) $(TOOLS_ROOT)/tools/synth.tcl \
+  $(TOOLS_ROOT)/tools/tools.mk $(TOOLS_ROOT)/scripts/cell_count.py $(TOOLS_ROOT)/scripts/vt_share.py
+SYNTH_STAMP := $(TOOLS_ROOT)/build/synth.inputs.sha
+
+.PHONY: synth_inputs_changed
+$(SYNTH_STAMP): synth_inputs_changed
+	@mkdir -p $(dir $@)
+	@cd $(TOOLS_ROOT) && sha256sum $(patsubst $(TOOLS_ROOT)/%,%,$(SYNTH_INPUTS)) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
 # The netlist is removed when a check on it fails, so a later make cannot
 # take a netlist over the SLVT cap as up to date.
-$(SYNTH_NETLIST): $(RTL_SOURCES) $(wildcard $(TOOLS_ROOT)/constraints/*.sdc) $(TOOLS_ROOT)/tools/synth.tcl
+$(SYNTH_NETLIST): $(SYNTH_STAMP)
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	LIB_FILES='$(SLOW_LIBS) $(MACRO_LIBS)' SDC_FILE=$(SYNTH_SDC) SDC_SOURCE_DIR=/opt/signoff \
