@@ -13,7 +13,8 @@ export FLOW_SDC ?= $(ROOT)/constraints/hornbill_occ_flow.sdc
 # Place-and-route command that runs one Tcl script; the tool include sets it.
 PNR_RUN ?= $(error PNR_RUN is not set, tools/tools.mk gives it)
 
-.PHONY: all ci model_tests signoff_function signoff_early equiv_placed floorplan power_grid scan_swap global_place place picture check_floorplan check_floorplan_cases FORCE
+.PHONY: all ci model_tests signoff_function signoff_early equiv_placed floorplan power_grid scan_swap global_place place \
+  cts route eco final gds clock_reports picture picture_routed check_floorplan check_floorplan_cases FORCE
 all: place
 
 # Continuous integration
@@ -25,9 +26,9 @@ ci: model_tests signoff_function place equiv_placed signoff_early check_floorpla
 model_tests:
 	cd $(ROOT) && PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 
-# lock, design, bench and mutants need only the sources
+# lock, design, bench, coverage and mutants need only the sources
 signoff_function:
-	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # constraints and taps on the placed design, in every mode and corner
 signoff_early: $(FLOW_DIR)/5_detail_place.stamp
@@ -44,22 +45,24 @@ FLOW_CONSTRAINTS := $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
 #
 # A stage runs again only when the content of its inputs changes: the stamp
 # holds one hash over its scripts and inputs, and the previous stage's stamp
-# is among those inputs.
+# is among those inputs. The third argument names the stage's script in
+# flow/ where it differs from the stage.
 define flow_stage
 $(FLOW_DIR)/$(1).stamp: $(2) FORCE
 	@mkdir -p $(FLOW_DIR)/logs
-	@sum=$$$$(sha256sum $(FLOW_COMMON) $(ROOT)/flow/$(1).tcl $(2) | cut -d' ' -f1 | sha256sum | cut -d' ' -f1); \
+	@sum=$$$$(sha256sum $(FLOW_COMMON) $(ROOT)/flow/$(or $(3),$(1)).tcl $(2) | cut -d' ' -f1 | sha256sum | cut -d' ' -f1); \
 	if [ -f $(FLOW_DIR)/$(1).odb ] && [ -f $(FLOW_DIR)/$(1).def ] && [ "$$$$sum" = "$$$$(cat $$@ 2>/dev/null)" ]; then \
 	  echo "$(1): inputs unchanged"; \
 	else \
 	  rm -f $$@ $(FLOW_DIR)/$(1).odb $(FLOW_DIR)/$(1).def; \
 	  start=$$$$(date +%s); \
 	  echo "$(1): running, log in $(FLOW_DIR)/logs/$(1).log"; \
-	  if ! $(PNR_RUN) $(ROOT)/flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 || [ ! -f $(FLOW_DIR)/$(1).odb ]; then \
+	  if ! /usr/bin/time -o $(FLOW_DIR)/logs/$(1).time -f "%e s, peak %M kB" \
+	      $(PNR_RUN) $(ROOT)/flow/$(or $(3),$(1)).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 || [ ! -f $(FLOW_DIR)/$(1).odb ]; then \
 	    grep -E "FLOW-ERROR|ERROR|Error" $(FLOW_DIR)/logs/$(1).log | tail -5; \
 	    echo "$(1): failed"; exit 1; \
 	  fi; \
-	  echo "$(1): done in $$$$(( $$$$(date +%s) - start )) s"; \
+	  echo "$(1): done in $$$$(( $$$$(date +%s) - start )) s ($$$$(cat $(FLOW_DIR)/logs/$(1).time))"; \
 	  echo $$$$sum > $$@; \
 	fi
 endef
@@ -69,21 +72,78 @@ $(eval $(call flow_stage,2_power_grid,$(FLOW_DIR)/1_floorplan.stamp))
 $(eval $(call flow_stage,3_scan_swap,$(FLOW_DIR)/2_power_grid.stamp))
 $(eval $(call flow_stage,4_global_place,$(FLOW_DIR)/3_scan_swap.stamp $(FLOW_CONSTRAINTS)))
 $(eval $(call flow_stage,5_detail_place,$(FLOW_DIR)/4_global_place.stamp $(FLOW_CONSTRAINTS)))
+$(eval $(call flow_stage,6_1_cts,$(FLOW_DIR)/5_detail_place.stamp $(FLOW_CONSTRAINTS),cts))
+$(eval $(call flow_stage,6_2_route,$(FLOW_DIR)/6_1_cts.stamp $(FLOW_CONSTRAINTS),route))
+$(eval $(call flow_stage,6_3_eco,$(FLOW_DIR)/6_2_route.stamp $(FLOW_CONSTRAINTS),eco))
+$(eval $(call flow_stage,6_final,$(FLOW_DIR)/6_3_eco.stamp $(FLOW_CONSTRAINTS),finish))
 
 floorplan: $(FLOW_DIR)/1_floorplan.stamp
 power_grid: $(FLOW_DIR)/2_power_grid.stamp
 scan_swap: $(FLOW_DIR)/3_scan_swap.stamp
 global_place: $(FLOW_DIR)/4_global_place.stamp
 place: $(FLOW_DIR)/5_detail_place.stamp
+cts: $(FLOW_DIR)/6_1_cts.stamp
+route: $(FLOW_DIR)/6_2_route.stamp
+eco: $(FLOW_DIR)/6_3_eco.stamp
+final: $(FLOW_DIR)/6_final.stamp $(FLOW_DIR)/6_final.gds.stamp clock_reports picture_routed
+gds: $(FLOW_DIR)/6_final.gds.stamp
 
-# Placed layout picture, drawn by OpenROAD from the DEF. The rails and strap
+# GDS
+#
+# KLayout streams the final DEF with the cells' own layout merged in. The
+# stamp hashes the DEF itself, so a rerun of the stage that writes the same
+# layout streams nothing.
+$(FLOW_DIR)/6_final.gds.stamp: $(FLOW_DIR)/6_final.stamp FORCE
+	@sum=$$(sha256sum $(FLOW_DIR)/6_final.def $(ROOT)/scripts/merge_gds.py | cut -d' ' -f1 | sha256sum | cut -d' ' -f1); \
+	if [ -f $(FLOW_DIR)/6_final.gds ] && [ "$$sum" = "$$(cat $@ 2>/dev/null)" ]; then \
+	  echo "6_final.gds: inputs unchanged"; \
+	else \
+	  rm -f $@ $(FLOW_DIR)/6_final.gds; \
+	  echo "6_final.gds: merging, log in $(FLOW_DIR)/logs/6_final_gds.log"; \
+	  klayout -zz -r $(ROOT)/scripts/merge_gds.py -rd design=hornbill_occ \
+	    -rd def_file=$(FLOW_DIR)/6_final.def -rd gds_file=$(FLOW_DIR)/6_final.gds \
+	    > $(FLOW_DIR)/logs/6_final_gds.log 2>&1 && [ -s $(FLOW_DIR)/6_final.gds ] \
+	    || { tail -5 $(FLOW_DIR)/logs/6_final_gds.log; rm -f $(FLOW_DIR)/6_final.gds; exit 1; }; \
+	  tail -1 $(FLOW_DIR)/logs/6_final_gds.log; \
+	  echo $$sum > $@; \
+	fi
+
+# Clock reports after the tree and on the final layout
+define clock_report
+$(FLOW_DIR)/reports/$(1)_clock.stamp: $(FLOW_DIR)/$(1).stamp FORCE
+	@mkdir -p $(FLOW_DIR)/reports
+	@sum=$$$$(sha256sum $(FLOW_DIR)/$(1).stamp $(ROOT)/scripts/clock_report.tcl $(FLOW_COMMON) $(FLOW_CONSTRAINTS) | cut -d' ' -f1 | sha256sum | cut -d' ' -f1); \
+	if [ -f $(FLOW_DIR)/reports/$(1)_clock.rpt ] && [ "$$$$sum" = "$$$$(cat $$@ 2>/dev/null)" ]; then \
+	  echo "$(1) clock report: inputs unchanged"; \
+	else \
+	  rm -f $$@ $(FLOW_DIR)/reports/$(1)_clock.rpt; \
+	  STAGE=$(1) $(PNR_RUN) $(ROOT)/scripts/clock_report.tcl > $(FLOW_DIR)/logs/$(1)_clock.log 2>&1 \
+	    && [ -s $(FLOW_DIR)/reports/$(1)_clock.rpt ] \
+	    || { grep -E "FLOW-ERROR|ERROR" $(FLOW_DIR)/logs/$(1)_clock.log | tail -5; exit 1; }; \
+	  grep FIGURE $(FLOW_DIR)/reports/$(1)_clock.rpt; \
+	  echo $$$$sum > $$@; \
+	fi
+endef
+
+$(eval $(call clock_report,6_1_cts))
+$(eval $(call clock_report,6_final))
+clock_reports: $(FLOW_DIR)/reports/6_1_cts_clock.stamp $(FLOW_DIR)/reports/6_final_clock.stamp
+
+# Layout pictures, drawn by OpenROAD from the DEF. The rails and strap
 # wiring are left out of the copy it reads, because the display controls
 # that would hide them work only in the GUI, whose save_image fails offscreen.
-picture: $(FLOW_DIR)/5_detail_place.stamp
-	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(FLOW_DIR)/5_detail_place.def > $(FLOW_DIR)/picture.def
-	cd $(FLOW_DIR) && QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/picture.def LAYOUT_PNG=$(FLOW_DIR)/layout.png \
-	  openroad -no_init -no_splash -exit $(ROOT)/scripts/layout_picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
-	@test -s $(FLOW_DIR)/layout.png
+define layout_picture
+$(2): $(FLOW_DIR)/$(1).stamp
+	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(FLOW_DIR)/$(1).def > $(FLOW_DIR)/$(1)_picture.def
+	cd $(FLOW_DIR) && QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/$(1)_picture.def LAYOUT_PNG=$(2) \
+	  openroad -no_init -no_splash -exit $(ROOT)/scripts/layout_picture.tcl > $(FLOW_DIR)/logs/$(1)_picture.log 2>&1
+	@test -s $(2)
+endef
+
+$(eval $(call layout_picture,5_detail_place,$(FLOW_DIR)/layout.png))
+$(eval $(call layout_picture,6_final,$(FLOW_DIR)/layout_routed.png))
+picture: $(FLOW_DIR)/layout.png
+picture_routed: $(FLOW_DIR)/layout_routed.png
 
 check_floorplan: $(FLOW_DIR)/5_detail_place.stamp
 	python3 $(ROOT)/scripts/check_floorplan.py --settings $(ROOT)/flow/settings.tcl \
@@ -94,3 +154,12 @@ check_floorplan_cases: $(FLOW_DIR)/5_detail_place.stamp
 	cd $(ROOT) && FLOW_DIR=$(FLOW_DIR) bash tests/cases/weight_macro_mirrored.sh
 
 FORCE:
+
+# Scan shift through every chain
+SCAN_NETLIST ?= $(FLOW_DIR)/6_final.v
+SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
+
+.PHONY: scan_check
+scan_check:
+	python3 $(ROOT)/scripts/scan_shift_check.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	  --work $(BUILD)/scan_check/run

@@ -49,7 +49,9 @@ it is built. Once the tree stands, the pin gets a buffer of its own (its pin
 loads 25 fF, as much as sixty flops), hung on the net that feeds the nearest
 leaf buffer or on a net further up that path. The script tries each such net
 with each buffer size and keeps the pair whose edge lands closest to the
-aim.
+aim. Pairs that leave more than 45 ps of slew on the pin at the slow corner
+are passed over, because a BUFx4 can hit the aim while driving the pin at
+66 ps, far above the leaves and too close to the sign-off limit below.
 
 The tile banks sit behind gates that drive nothing but SRAMs, so they stay
 on their nets while the tree is built, and each gate gets a subtree of its
@@ -67,8 +69,8 @@ that gap with no buffer on the input, and hold repair buffers the rest in
 the channels beside the banks. The lead shrinks to roughly half at the fast
 corner, where the whole tree is faster. The tile banks' lead depends on
 where the builder put their gate, because the gate moves in whole levels
-and only while its enables keep their margin. On the current layout both
-gates landed within 10 ps of the aim.
+and only while its enables keep their margin. On the current layout the two
+gates landed 9 and 15 ps later than the aim.
 
 The lead comes out of the paths into the SRAMs. The longest of them takes
 about 615 ps at the slow corner, so with the SRAM's 50 ps setup, 27 ps of
@@ -125,13 +127,14 @@ extracted layout (stage ``6_final``).
 =====================================  ===========  ===========
 Figure                                 Slow corner  Fast corner
 =====================================  ===========  ===========
-Insertion delay, least to largest      214-242 ps   130-147 ps
-Mean insertion delay                   225.5 ps     137.2 ps
-Register skew                          28.7 ps      16.9 ps
-Farthest port register from the mean   9.8 ps       7.3 ps
-Tile banks against the mean            -26..-31 ps  -13..-18 ps
-Weight SRAM against the mean           -24.7 ps     -12.0 ps
+Insertion delay, least to largest      225-245 ps   133-151 ps
+Mean insertion delay                   233.8 ps     142.8 ps
+Register skew                          20.0 ps      17.3 ps
+Farthest port register from the mean   5.9 ps       2.8 ps
+Tile banks against the mean            -22..-28 ps  -10..-14 ps
+Weight SRAM against the mean           -31.9 ps     -20.3 ps
 =====================================  ===========  ===========
 
-The largest clock slew at a register pin is 34.8 ps, and none of the 479
-port registers lies more than 10 ps from the mean at either corner.
+The largest clock slew at a register or SRAM pin is 45.6 ps at the slow
+corner, and none of the 481 port registers lies more than 6 ps from the mean
+at either corner.

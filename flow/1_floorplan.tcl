@@ -59,8 +59,10 @@ source $platform_dir/openRoad/make_tracks.tcl
 #
 # The bank row runs along the north edge: each facing pair is bank k of
 # buffer 0 mirrored (pins east), a channel, then bank k of buffer 1 (pins
-# west). Back sides of neighbouring pairs abut, and the outer banks sit flush
-# with the core edges so that no sliver of rows is left beside them.
+# west). The outer banks sit flush with the core edges so that no sliver of
+# rows is left beside them. Back sides of neighbouring pairs stand a small
+# gap apart, because each bank's M4 supply bars end 48 nm inside its edge
+# and need 72 nm to the next bank's M4 obstruction.
 set core_left [expr {$core_margin}]
 set core_right [expr {$core_margin + $width}]
 set core_bottom [expr {$core_margin}]
@@ -116,7 +118,7 @@ proc place_at {inst x y orient direction} {
 set bank_master [[ord::get_db] findMaster fakeram_256x128]
 set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
 set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
-set free_width [expr {$width - 8 * $bank_width}]
+set free_width [expr {$width - 8 * $bank_width - 2 * $bank_back_gap}]
 set middle_channel [expr {$free_width * $middle_channel_share / (4 + $middle_channel_share)}]
 set pair_channel [expr {($free_width - $middle_channel) / 4}]
 if {$pair_channel - 2 * $macro_halo - 2 * $site_width < $min_row_width} {
@@ -134,7 +136,7 @@ for {set k 0} {$k < 2} {incr k} {
   place_at $west [snap_up $x $site_width $core_left] $bank_y MY down
   set x [expr {double([[$west getBBox] xMax]) / $dbu + $pair_channel}]
   place_at $east [snap_up $x $site_width $core_left] $bank_y R0 down
-  set x [expr {double([[$east getBBox] xMax]) / $dbu}]
+  set x [expr {double([[$east getBBox] xMax]) / $dbu + ($k == 0 ? $bank_back_gap : 0)}]
 }
 set middle_left $x
 set x $core_right
@@ -144,7 +146,7 @@ for {set k 3} {$k > 1} {incr k -1} {
   place_at $east [snap_down [expr {$x - $bank_width}] $site_width $core_left] $bank_y R0 down
   set x [expr {double([[$east getBBox] xMin]) / $dbu - $pair_channel}]
   place_at $west [snap_down [expr {$x - $bank_width}] $site_width $core_left] $bank_y MY down
-  set x [expr {double([[$west getBBox] xMin]) / $dbu}]
+  set x [expr {double([[$west getBBox] xMin]) / $dbu - ($k == 3 ? $bank_back_gap : 0)}]
 }
 set middle_right $x
 

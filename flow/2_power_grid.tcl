@@ -27,17 +27,21 @@ add_pdn_connect -grid core -layers [list M2 $supply_layer_top] -max_columns $sta
 
 # M8 mesh
 #
-# The M8 straps sit in a grid of their own, centred on a rail of their own
-# net and narrow enough to clear the other net's stacks one row away. In the
-# rail grid, pdngen takes M8 as the first strap layer above the rails and
-# stops with PDN-0179, since no M2 to M8 via can exist. Rails of odd rows
-# from the core's bottom edge are VDD, so VDD straps start on row 9 and VSS
-# straps lie 19 rows above them.
+# The M8 straps sit in a grid of their own, because in the rail grid pdngen
+# takes M8 as the first strap layer above the rails and fails to repair the
+# channels between the banks (PDN-0179). Each strap lies in the middle of a
+# row, between a rail of its own net and one of the other. There its single
+# row of M8-M9 cuts stays clear of the cuts that the rail stacks put on
+# both rails, and its edges keep 43 nm to their M8 landing pads. A strap
+# centred on a rail would put a second via array on the rail stack's own
+# via, 17 nm from its cuts. Rails of odd rows from the core's bottom edge
+# are VDD, so VDD straps run through the middle of row 9 and VSS straps lie
+# 19 rows above them.
 set block [ord::get_db_block]
 set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / [$block getDbUnitsPerMicron]}]
 define_pdn_grid -name mesh -voltage_domains CORE
 add_pdn_stripe -grid mesh -layer $supply_layer_bottom -width $mesh_width -pitch $strap_pitch \
-  -offset [expr {9 * $row_height}] -spacing [expr {19 * $row_height - $mesh_width}] -starts_with POWER
+  -offset [expr {9.5 * $row_height}] -spacing [expr {19 * $row_height - $mesh_width}] -starts_with POWER
 add_pdn_connect -grid mesh -layers [list $supply_layer_bottom $supply_layer_top] -cut_pitch $stack_cut_pitch
 
 # Macro grids

@@ -129,9 +129,8 @@ while {[llength $loads] > $scan_en_fanout} {
     set ys [lmap load $group {lindex $load 2}]
     set x [expr {round(([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0)}]
     set y [expr {round(([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0)}]
-    set name scan_en_tree_${level}_$group_index
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    set buffer [odb::dbInst_create $block $buffer_master scan_en_buffer_${level}_$group_index]
+    set net [odb::dbNet_create $block scan_en_tree_${level}_$group_index]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm Y] connect $net

@@ -11,7 +11,10 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set_routing_layers -signal ${route_layer_bottom}-$signal_layer_top
 check_constraints
 
+# Every port that switches gets a buffer of its own, so that its load and
+# drive are one cell whatever the placer put behind it.
 estimate_parasitics -placement
+buffer_ports -inputs -outputs
 repair_design
 puts "Before setup repair"
 report_worst_slack -max

@@ -85,6 +85,12 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L \
 # the SRAMs have well over 30 ps to spare.
 set sram_clock_lead 30
 
+# A small buffer lands closest to the aim on some nets, but drives the pin's
+# 25 fF at well over the leaves' slew. Sizes whose slew at the pin passes
+# this bound at the slow corner are taken only when no other size is left,
+# to keep room under sign-off's 60 ps at the typical corner.
+set sram_clock_slew 45
+
 proc is_buffer {inst} {
   set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
   return [expr {$cell ne "" && [get_property $cell is_buffer]}]
@@ -194,10 +200,9 @@ foreach entry $sram_clocks {
   set y [expr {$pin_y / double($dbu) - 1.0}]
   $iterm connect [lindex $feeds 0]
   set sram_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  set name sram_clock_$sram_index
+  set buffer [insert_buffer -buffer_cell [lindex $sram_buffers 0] -load_pins $sram_pin -location [list $x $y] \
+    -buffer_name sram_clock_buffer_$sram_index -net_name sram_clock_$sram_index]
   incr sram_index
-  set buffer [insert_buffer -buffer_cell [lindex $sram_buffers 0] -load_pins $sram_pin \
-    -location [list $x $y] -buffer_name $name -net_name $name]
 
   set buffer_input ""
   foreach input [[$block findInst [get_full_name $buffer]] getITerms] {
@@ -212,17 +217,21 @@ foreach entry $sram_clocks {
       replace_cell $buffer $size
       estimate_parasitics -placement
       set gap [expr {[rising_arrival $sram_pin] - $target}]
-      if {$chosen eq "" || abs($gap) < abs($chosen_gap)} {
+      set slew [get_property $sram_pin slew_max_rise]
+      set over [expr {$slew > $sram_clock_slew}]
+      if {$chosen eq "" || $over < $chosen_over || ($over == $chosen_over && abs($gap) < abs($chosen_gap))} {
         set chosen [list $feed $size]
         set chosen_gap $gap
+        set chosen_over $over
+        set chosen_slew $slew
       }
     }
   }
   lassign $chosen feed size
   $buffer_input connect $feed
   replace_cell $buffer $size
-  puts [format "SRAM clock %s: %s on %s, %+.1f ps from the aim" [get_full_name $sram_pin] \
-    $size [$feed getName] $chosen_gap]
+  puts [format "SRAM clock %s: %s on %s, %+.1f ps from the aim, slew %.1f ps" [get_full_name $sram_pin] \
+    $size [$feed getName] $chosen_gap $chosen_slew]
 }
 
 # Each gate that drives SRAMs alone takes its clock from the net, on the

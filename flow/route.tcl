@@ -18,9 +18,12 @@ file mkdir $reports
 # Global route
 #
 # Signals stay on M2 to M7, and clock trunks start at M4. M8 and M9 carry
-# only the supply straps.
+# only the supply straps. The rail stacks under every M9 strap already take
+# their tracks out of the capacity, so a 0.25 reserve on top of them showed
+# a dozen edges one track over along the straps while the detailed router
+# found room everywhere. We keep 0.20 in reserve.
 set_routing_layers -signal M2-$signal_layer_top -clock M4-$signal_layer_top
-set_global_routing_layer_adjustment M2-$signal_layer_top 0.25
+set_global_routing_layer_adjustment M2-$signal_layer_top 0.20
 global_route -verbose -congestion_report_file $reports/6_2_route_congestion.rpt
 estimate_parasitics -global_routing
 

@@ -13,6 +13,8 @@ set core_margin 2.16
 set core_width ""
 set core_height ""
 set macro_halo 2.16
+# Least gap between the back sides of neighbouring bank pairs, one site
+set bank_back_gap 0.054
 set weight_pin_channel 5.4
 set min_row_width 14.0
 # The middle channel is this many pair channels wide, for the 199 stream pins.
@@ -38,7 +40,7 @@ set rail_width 0.018
 set strap_width 1.6
 set strap_pitch 10.8
 set stack_max_columns 2
-set mesh_width 0.288
+set mesh_width 0.144
 set stack_cut_pitch 0.114
 
 # Scan

@@ -232,6 +232,13 @@ def main():
                        "bank pair %d channel of %.2f um is too narrow" % (k, channel))
         for bank_name, bank_box in ((west_name, west_box), (east_name, east_box)):
             failures.check(bank_box[3] >= core[3] - tolerance, "bank %s is not on the north edge" % bank_name)
+    # The M4 supply bars of banks standing back to back would break spacing.
+    for k in (0, 2):
+        if (1, k) in banks and (0, k + 1) in banks:
+            gap = banks[(0, k + 1)][2][0] - banks[(1, k)][2][2]
+            print("bank pairs %d and %d: back sides %.3f um apart" % (k, k + 1, gap))
+            failures.check(gap >= float(settings["bank_back_gap"]) - 1e-6,
+                           "bank pairs %d and %d stand %.3f um apart, under %s um" % (k, k + 1, gap, settings["bank_back_gap"]))
     if failures.check(weights is not None, "no weight macro"):
         name, component, box = weights
         failures.check(ORIENT_NAMES.get(component["orient"]) in ("R0", "MX"),

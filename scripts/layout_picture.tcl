@@ -9,4 +9,13 @@ read_lef $platform_dir/lef/fakeram_256x128.lef
 read_lef $platform_dir/lef/fakeram7_64x256.lef
 read_def $::env(LAYOUT_DEF)
 
+# The supply pins are the full-height M9 straps, which would cover the cells.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    foreach pin [$bterm getBPins] {
+      odb::dbBPin_destroy $pin
+    }
+  }
+}
+
 save_image -resolution 0.15 $::env(LAYOUT_PNG)

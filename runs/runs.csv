@@ -1,0 +1,7 @@
+run,date,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,note
+route_first,2026-12-22,6_2_route (failed),19.3,0,3.5,5,1084,20123,V8 cuts of the M8 mesh and the rail stacks on one centre; see grid_vias.rst
+grid_mid_row,2026-12-22,6_final,20.2,0,12.8,12,0,20230,M8 straps mid-row and a site between bank pairs; overflow along the M9 straps; see route_reserve.rst
+chain_1,2026-12-22,6_final,19.2,0,12.2,0,0,20252,clean build from place with a 0.20 global route reserve; layout sign-off passed; netlist replaced by the new texel loader
+chain_2,2026-12-22,6_final,26.4,0,10.4,0,0,20281,new netlist; weight SRAM clock buffer BUFx4 at 66 ps slew; see sram_clock_slew.rst
+chain_3,2026-12-22,6_final,27.0,0,11.9,0,0,20263,SRAM clock buffer held to 45 ps slew; layout sign-off passed; timing sign-off failed port_buffers and parasitics; see port_buffers_names.rst
+chain_4,2026-12-22,6_final,21.6,0,11.8,0,0,20266,buffers on every port and distinct scan_en buffer names; layout and timing sign-off passed (SS setup +30.7 ps and FF hold +11.3 ps there); see chain_4.rst
