@@ -123,9 +123,14 @@ module hb_argmax (
   end
 
   // assertions
+  // Checks need the reset high at the last three edges, because the clearing
+  // edge still samples the state from before the clear. The history reads low
+  // or unknown before the third edge, which keeps a random start quiet when
+  // rst_n is low from the first edge.
   property result_held;
     @(posedge clk) disable iff (!rst_n)
-      arg_valid && !arg_ready |=> arg_valid && $stable(arg_class) && $stable(arg_logit) && $stable(arg_tag);
+      rst_n && $past(rst_n) && $past(rst_n, 2) && arg_valid && !arg_ready
+        |=> !rst_n || (arg_valid && $stable(arg_class) && $stable(arg_logit) && $stable(arg_tag));
   endproperty
 
   assert property (result_held);

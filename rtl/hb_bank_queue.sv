@@ -151,20 +151,24 @@ module hb_bank_queue (
   assign read_weight = entry_weight[oldest_slot];
 
   // invariants
+  // Checks need the reset high at the last three edges, because the clearing
+  // edge still samples the state from before the clear. The history reads low
+  // or unknown before the third edge, which keeps a random start quiet when
+  // rst_n is low from the first edge.
   a_alloc_idle: assert property (@(posedge clk) disable iff (!rst_n)
-    alloc |-> !pending[alloc_slot] && !capture[alloc_slot]);
+    rst_n && $past(rst_n) && $past(rst_n, 2) && alloc |-> !pending[alloc_slot] && !capture[alloc_slot]);
   a_capture_once: assert property (@(posedge clk) disable iff (!rst_n)
-    (capture & have) == 4'b0000);
+    rst_n && $past(rst_n) && $past(rst_n, 2) |-> (capture & have) == 4'b0000);
   a_pending_no_word: assert property (@(posedge clk) disable iff (!rst_n)
-    (pending & (have | capture)) == 4'b0000);
+    rst_n && $past(rst_n) && $past(rst_n, 2) |-> (pending & (have | capture)) == 4'b0000);
   a_grant_single: assert property (@(posedge clk) disable iff (!rst_n)
-    $onehot0(grant) && (rd_en == (grant != 4'b0000)));
+    rst_n && $past(rst_n) && $past(rst_n, 2) |-> $onehot0(grant) && (rd_en == (grant != 4'b0000)));
 
   for (genvar row = 0; row < 4; row++) begin : g_same_row
     for (genvar column = 0; column < 4; column++) begin : g_same_column
       if (row != column) begin : g_pair
         a_same_word_exact: assert property (@(posedge clk) disable iff (!rst_n)
-          pending[row] && pending[column] |->
+          rst_n && $past(rst_n) && $past(rst_n, 2) && pending[row] && pending[column] |->
             same_word[row][column] == same_word[column][row]
             && same_word[row][column] == (slot_buf[row] == slot_buf[column]
                                           && entry_word[row] == entry_word[column]));

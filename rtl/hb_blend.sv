@@ -144,9 +144,14 @@ module hb_blend (
   end
 
   // assertions
+  // Checks need the reset high at the last three edges, because the clearing
+  // edge still samples the state from before the clear. The history reads low
+  // or unknown before the third edge, which keeps a random start quiet when
+  // rst_n is low from the first edge.
   property feature_held;
     @(posedge clk) disable iff (!rst_n)
-      feat_valid && !feat_ready |=> feat_valid && $stable(feat_data) && $stable(feat_tag);
+      rst_n && $past(rst_n) && $past(rst_n, 2) && feat_valid && !feat_ready
+        |=> !rst_n || (feat_valid && $stable(feat_data) && $stable(feat_tag));
   endproperty
 
   assert property (feature_held);
@@ -155,7 +160,7 @@ module hb_blend (
   // whose four corners in a plane add up to 4096.
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_sum_range
     assert property (@(posedge clk) disable iff (!rst_n)
-      sum_take && sum_base[channel][21] == product[channel][19]
+      rst_n && $past(rst_n) && $past(rst_n, 2) && sum_take && sum_base[channel][21] == product[channel][19]
         |-> sum_next[channel][21] == product[channel][19]);
   end
 

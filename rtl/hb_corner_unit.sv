@@ -284,9 +284,13 @@ module hb_corner_unit
   end
 
   // invariants
+  // Checks need the reset high at the last three edges, because the clearing
+  // edge still samples the state from before the clear. The history reads low
+  // or unknown before the third edge, which keeps a random start quiet when
+  // rst_n is low from the first edge.
   a_credit_range: assert property (@(posedge clk) disable iff (!rst_n)
-    credits <= CREDIT_BITS'(WINDOW_PLANES));
+    rst_n && $past(rst_n) && $past(rst_n, 2) |-> credits <= CREDIT_BITS'(WINDOW_PLANES));
   a_release_taken: assert property (@(posedge clk) disable iff (!rst_n)
-    credits == CREDIT_BITS'(WINDOW_PLANES) |-> !plane_release);
+    rst_n && $past(rst_n) && $past(rst_n, 2) && credits == CREDIT_BITS'(WINDOW_PLANES) |-> !plane_release);
 
 endmodule

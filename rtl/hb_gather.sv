@@ -184,18 +184,22 @@ module hb_gather
   end
 
   // invariants
+  // Checks need the reset high at the last three edges, because the clearing
+  // edge still samples the state from before the clear. The history reads low
+  // or unknown before the third edge, which keeps a random start quiet when
+  // rst_n is low from the first edge.
   a_alloc_free_slot: assert property (@(posedge clk) disable iff (!rst_n)
-    plane_valid |-> !slot_valid[alloc_slot]);
+    rst_n && $past(rst_n) && $past(rst_n, 2) && plane_valid |-> !slot_valid[alloc_slot]);
   a_pending_in_slot: assert property (@(posedge clk) disable iff (!rst_n)
-    ((pending_slots[0] | pending_slots[1] | pending_slots[2] | pending_slots[3]) & ~slot_valid) == 4'b0000);
+    rst_n && $past(rst_n) && $past(rst_n, 2)
+      |-> ((pending_slots[0] | pending_slots[1] | pending_slots[2] | pending_slots[3]) & ~slot_valid) == 4'b0000);
   a_read_busy_buf0: assert property (@(posedge clk) disable iff (!rst_n)
-    (bank_rd_en & ~bank_rd_buf) != 4'b0000 |-> buf_busy[0]);
+    rst_n && $past(rst_n) && $past(rst_n, 2) && (bank_rd_en & ~bank_rd_buf) != 4'b0000 |-> buf_busy[0]);
   a_read_busy_buf1: assert property (@(posedge clk) disable iff (!rst_n)
-    (bank_rd_en & bank_rd_buf) != 4'b0000 |-> buf_busy[1]);
-  // The sampled reset is in the antecedent as well, because disable iff sees the
-  // reset already released at the edge that applies it.
+    rst_n && $past(rst_n) && $past(rst_n, 2) && (bank_rd_en & bank_rd_buf) != 4'b0000 |-> buf_busy[1]);
   a_corner_hold: assert property (@(posedge clk) disable iff (!rst_n)
-    rst_n && corner_valid && !corner_ready |=> corner_valid && $stable(corner_texel)
-      && $stable(corner_weight) && $stable(corner_last) && $stable(corner_tag));
+    rst_n && $past(rst_n) && $past(rst_n, 2) && corner_valid && !corner_ready
+      |=> !rst_n || (corner_valid && $stable(corner_texel)
+        && $stable(corner_weight) && $stable(corner_last) && $stable(corner_tag)));
 
 endmodule

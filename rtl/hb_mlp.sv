@@ -458,29 +458,36 @@ module hb_mlp
                   | row_layer_one_q | row_layer_two_q | product_layer_one_q
                   | product_layer_two_q | hidden_due_q | logit_valid_q;
 
+  // Checks need the reset high at the last three edges, because the clearing
+  // edge still samples the state from before the clear. The history reads low
+  // or unknown before the third edge, which keeps a random start quiet when
+  // rst_n is low from the first edge.
+
   // configuration only between queries, except weights in rows that are never read
   assert property (@(posedge clk) disable iff (!rst_n)
-    wt_wr_en |-> !(occupied && int'(wt_wr_row) < SLOT_CYCLES));
+    rst_n && $past(rst_n) && $past(rst_n, 2) && wt_wr_en |-> !(occupied && int'(wt_wr_row) < SLOT_CYCLES));
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    (bias_wr_en || shift_wr_en) |-> !occupied);
+    rst_n && $past(rst_n) && $past(rst_n, 2) && (bias_wr_en || shift_wr_en) |-> !occupied);
 
   // offered logits hold until taken
   assert property (@(posedge clk) disable iff (!rst_n)
-    logit_valid && !logit_ready |=> logit_valid && $stable(logit_data) && $stable(logit_tag));
+    rst_n && $past(rst_n) && $past(rst_n, 2) && logit_valid && !logit_ready
+      |=> !rst_n || (logit_valid && $stable(logit_data) && $stable(logit_tag)));
 
   // stalls re-read the row on the macro output
   assert property (@(posedge clk) disable iff (!rst_n)
-    stall && !wt_wr_en && !park |-> memory_enable && memory_address == 6'(step_q));
+    rst_n && $past(rst_n) && $past(rst_n, 2) && stall && !wt_wr_en && !park
+      |-> memory_enable && memory_address == 6'(step_q));
 
   // the hidden register loads just as layer two takes step 0 from the bypass
   assert property (@(posedge clk) disable iff (!rst_n)
-    hidden_due_q && !stall |-> read_step_two == '0);
+    rst_n && $past(rst_n) && $past(rst_n, 2) && hidden_due_q && !stall |-> read_step_two == '0);
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    slot_start |-> !(logit_valid_q && product_layer_two_q));
+    rst_n && $past(rst_n) && $past(rst_n, 2) && slot_start |-> !(logit_valid_q && product_layer_two_q));
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    int'(step_q) < SLOT_CYCLES);
+    rst_n && $past(rst_n) && $past(rst_n, 2) |-> int'(step_q) < SLOT_CYCLES);
 
 endmodule

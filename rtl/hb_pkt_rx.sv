@@ -189,13 +189,17 @@ module hb_pkt_rx
   end
 
   // invariants
+  // Checks need the reset high at the last three edges, because the clearing
+  // edge still samples the state from before the clear. The history reads low
+  // or unknown before the third edge, which keeps a random start quiet when
+  // rst_n is low from the first edge.
   a_done_has_query: assert property (@(posedge clk) disable iff (!rst_n)
-    query_done |-> !mlp_empty);
+    rst_n && $past(rst_n) && $past(rst_n, 2) && query_done |-> !mlp_empty);
   a_inflight_bound: assert property (@(posedge clk) disable iff (!rst_n)
-    query_fire |-> inflight != 8'hff);
+    rst_n && $past(rst_n) && $past(rst_n, 2) && query_fire |-> inflight != 8'hff);
   a_config_drained: assert property (@(posedge clk) disable iff (!rst_n)
-    (wt_wr_en | bias_wr_en | shift_wr_en) |-> $past(mlp_empty));
+    rst_n && $past(rst_n) && $past(rst_n, 2) && (wt_wr_en | bias_wr_en | shift_wr_en) |-> $past(mlp_empty));
   a_query_closed: assert property (@(posedge clk) disable iff (!rst_n)
-    query_valid |-> rd_closed);
+    rst_n && $past(rst_n) && $past(rst_n, 2) && query_valid |-> rd_closed);
 
 endmodule

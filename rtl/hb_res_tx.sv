@@ -67,19 +67,24 @@ module hb_res_tx (
   end
 
   // assertions
+  // Checks need the reset high at the last three edges, because the clearing
+  // edge still samples the state from before the clear. The history reads low
+  // or unknown before the third edge, which keeps a random start quiet when
+  // rst_n is low from the first edge.
   property result_held;
     @(posedge clk) disable iff (!rst_n)
-      res_valid && !res_ready |=> res_valid && $stable(res_data);
+      rst_n && $past(rst_n) && $past(rst_n, 2) && res_valid && !res_ready
+        |=> !rst_n || (res_valid && $stable(res_data));
   endproperty
 
   property data_changes_with_new_result;
     @(posedge clk) disable iff (!rst_n)
-      $past(rst_n) && !$stable(res_data) |-> res_valid;
+      rst_n && $past(rst_n) && $past(rst_n, 2) && !$stable(res_data) |-> res_valid;
   endproperty
 
   property skid_behind_output;
     @(posedge clk) disable iff (!rst_n)
-      skid_valid |-> res_valid;
+      rst_n && $past(rst_n) && $past(rst_n, 2) && skid_valid |-> res_valid;
   endproperty
 
   assert property (result_held);

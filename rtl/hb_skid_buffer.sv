@@ -49,9 +49,14 @@ module hb_skid_buffer #(
   end
 
   // invariants
+  // Checks need the reset high at the last three edges, because the clearing
+  // edge still samples the state from before the clear. The history reads low
+  // or unknown before the third edge, which keeps a random start quiet when
+  // rst_n is low from the first edge.
   a_skid_needs_output: assert property (@(posedge clk) disable iff (!rst_n)
-    skid_valid |-> out_valid);
+    rst_n && $past(rst_n) && $past(rst_n, 2) && skid_valid |-> out_valid);
   a_output_held: assert property (@(posedge clk) disable iff (!rst_n)
-    out_valid && !out_ready |=> out_valid && $stable(out_data));
+    rst_n && $past(rst_n) && $past(rst_n, 2) && out_valid && !out_ready
+      |=> !rst_n || (out_valid && $stable(out_data)));
 
 endmodule

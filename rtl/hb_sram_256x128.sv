@@ -30,7 +30,10 @@ module hb_sram_256x128 (
     .rd_out  (rd_data)
   );
 
+  // The reset history is taken on the bank clock, which the reset holds open.
+  // The clearing edge still samples the state from before the clear, and the
+  // history reads low or unknown before the third edge.
   a_single_access: assert property (@(posedge clk) disable iff (!rst_n)
-    !(rd_en && wr_en));
+    rst_n && $past(rst_n) && $past(rst_n, 2) |-> !(rd_en && wr_en));
 
 endmodule

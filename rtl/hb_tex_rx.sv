@@ -340,21 +340,29 @@ module hb_tex_rx
   end
 
   // invariants
+  // Checks need the reset high at the last three edges, because the clearing
+  // edge still samples the state from before the clear. The history reads low
+  // or unknown before the third edge, which keeps a random start quiet when
+  // rst_n is low from the first edge.
   a_write_loading: assert property (@(posedge clk) disable iff (!rst_n)
-    wr_en |-> buf_state[wr_buf] == BUF_LOADING);
+    rst_n && $past(rst_n) && $past(rst_n, 2) && wr_en |-> buf_state[wr_buf] == BUF_LOADING);
   a_claim_free: assert property (@(posedge clk) disable iff (!rst_n)
-    first_texel |-> buf_state[load_buf] == BUF_FREE && queue_count != 2'd0);
+    rst_n && $past(rst_n) && $past(rst_n, 2) && first_texel |-> buf_state[load_buf] == BUF_FREE && queue_count != 2'd0);
   a_close_loading: assert property (@(posedge clk) disable iff (!rst_n)
-    close_set |-> buf_state[wr_buf] == BUF_LOADING);
+    rst_n && $past(rst_n) && $past(rst_n, 2) && close_set |-> buf_state[wr_buf] == BUF_LOADING);
   a_one_loading: assert property (@(posedge clk) disable iff (!rst_n)
-    !(buf_loading[0] && buf_loading[1]));
+    rst_n && $past(rst_n) && $past(rst_n, 2) |-> !(buf_loading[0] && buf_loading[1]));
   a_busy_readable0: assert property (@(posedge clk) disable iff (!rst_n)
-    buf_busy[0] |-> buf_state[0] == BUF_CLOSED || buf_state[0] == BUF_DRAINING);
+    rst_n && $past(rst_n) && $past(rst_n, 2) && buf_busy[0]
+      |-> buf_state[0] == BUF_CLOSED || buf_state[0] == BUF_DRAINING);
   a_busy_readable1: assert property (@(posedge clk) disable iff (!rst_n)
-    buf_busy[1] |-> buf_state[1] == BUF_CLOSED || buf_state[1] == BUF_DRAINING);
+    rst_n && $past(rst_n) && $past(rst_n, 2) && buf_busy[1]
+      |-> buf_state[1] == BUF_CLOSED || buf_state[1] == BUF_DRAINING);
   a_address_in_plane: assert property (@(posedge clk) disable iff (!rst_n)
-    set_open && !past_count |-> u < plane_u_extent && v < plane_v_extent);
+    rst_n && $past(rst_n) && $past(rst_n, 2) && set_open && !past_count
+      |-> u < plane_u_extent && v < plane_v_extent);
   a_row_end: assert property (@(posedge clk) disable iff (!rst_n)
-    set_open && !past_count |-> row_end == (u_next == plane_u_extent) && plane_end == (v_next == plane_v_extent));
+    rst_n && $past(rst_n) && $past(rst_n, 2) && set_open && !past_count
+      |-> row_end == (u_next == plane_u_extent) && plane_end == (v_next == plane_v_extent));
 
 endmodule

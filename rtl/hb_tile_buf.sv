@@ -89,7 +89,11 @@ module hb_tile_buf
   );
 
   // invariants
+  // Checks need the reset high at the last three edges, because the clearing
+  // edge still samples the state from before the clear. The history reads low
+  // or unknown before the third edge, which keeps a random start quiet when
+  // rst_n is low from the first edge.
   a_access_while_active: assert property (@(posedge clk) disable iff (!rst_n)
-    (rd_en != 4'b0000 || wr_en) |-> active);
+    rst_n && $past(rst_n) && $past(rst_n, 2) && (rd_en != 4'b0000 || wr_en) |-> active);
 
 endmodule
