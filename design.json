@@ -58,6 +58,7 @@
       "+test=coords +seed=5",
       "+test=stalls +seed=6",
       "+test=reset +seed=7",
+      "+test=argmax +seed=8",
       "+test=vectors"
     ],
     "timescale": "1ns/1ps"

@@ -1220,6 +1220,145 @@ module hornbill_occ_tb;
     wait_drained();
   endtask
 
+  // With every weight row zero, each logit is its layer-two bias, so a BIAS
+  // packet sets a logit directly. Only the biases that change are sent.
+  logic [OUTPUTS-1:0][31:0] logit_plan;
+
+  task automatic send_logits(logic [OUTPUTS-1:0][31:0] logits);
+    for (int o = 0; o < OUTPUTS; o++) begin
+      if (logits[o] != logit_plan[o]) begin
+        send(bias_packet(1, o, logits[o]));
+      end
+    end
+    logit_plan = logits;
+    send(random_query(FULL_TILE));
+  endtask
+
+  function automatic logic [31:0] bits_above(int position, int style);
+    logic [31:0] mask;
+    mask = position == 31 ? 32'h0 : 32'hFFFF_FFFF << (position + 1);
+    case (style)
+      0: return 32'h0;
+      1: return mask;
+      default: return stimulus_random() & mask;
+    endcase
+  endfunction
+
+  // two classes that meet first at the node of the given level and index,
+  // the lower one on the incumbent side
+  task automatic send_node_pair(int level, int node, logic [31:0] candidate, logic [31:0] incumbent);
+    logic [OUTPUTS-1:0][31:0] logits;
+    int span;
+    int lower;
+    int upper;
+    logic [31:0] floor_value;
+
+    span = 1 << (level - 1);
+    lower = node * 2 * span + random_below(span);
+    upper = node * 2 * span + span + random_below(span);
+
+    // the others lose: the most negative logit, or a random one below both
+    floor_value = $signed(candidate) < $signed(incumbent) ? candidate : incumbent;
+    for (int o = 0; o < OUTPUTS; o++) begin
+      logits[o] = 32'h8000_0000;
+      if (floor_value != 32'h8000_0000 && chance(25)) begin
+        logits[o] = floor_value - 32'd1 - (stimulus_random() % (32'd1 << random_below(31)));
+        if ($signed(logits[o]) >= $signed(floor_value)) begin
+          logits[o] = 32'h8000_0000;
+        end
+      end
+    end
+    logits[lower] = incumbent;
+    logits[upper] = candidate;
+    send_logits(logits);
+  endtask
+
+  // every compare node at every bit position
+  task automatic test_argmax();
+    logic [31:0] extremes [6] = '{32'h7FFF_FFFF, 32'h8000_0000, 32'h0000_0000, 32'hFFFF_FFFF,
+                                  32'h0000_0001, 32'h8000_0001};
+    int vector_count;
+
+    apply_reset(2);
+    set_idle(0, 0, 0);
+    for (int r = 0; r < SLOT_CYCLES; r++) begin
+      send_row(r, '0, chance(30), 1'b0);
+    end
+    send(geometry_packet(FULL_TILE));
+    stream_set(set_texels(FULL_TILE));
+    logit_plan = '0;
+
+    // Node n counts the 15 nodes level by level: 8 pairs, 4 quads, 2 halves
+    // and the final compare. Each node and position gets four pairs with
+    // equal bits above the position: one more than a run of ones below it,
+    // either way round, and a single bit apart over random bits. Then each
+    // node gets every pair of extremes, ties included.
+    vector_count = 15 * 32 * 4 + 15 * 36;
+    for (int index = 0; index < vector_count; index++) begin
+      int node;
+      int level;
+      int first_node;
+      logic [31:0] high;
+      logic [31:0] step;
+      logic [31:0] low_ones;
+      logic [31:0] other;
+      logic [31:0] candidate;
+      logic [31:0] incumbent;
+      int position;
+      int pattern;
+
+      if (index < 15 * 32 * 4) begin
+        node = index / 128;
+        position = (index / 4) % 32;
+        pattern = index % 4;
+        high = bits_above(position, random_below(3));
+        step = 32'd1 << position;
+        low_ones = step - 32'd1;
+        other = stimulus_random();
+        case (pattern)
+          0: begin
+            candidate = high | step;
+            incumbent = high | low_ones;
+          end
+          1: begin
+            candidate = high | low_ones;
+            incumbent = high | step;
+          end
+          2: begin
+            candidate = other | step;
+            incumbent = other & ~step;
+          end
+          default: begin
+            candidate = other & ~step;
+            incumbent = other | step;
+          end
+        endcase
+      end else begin
+        node = (index - 15 * 32 * 4) / 36;
+        candidate = extremes[((index - 15 * 32 * 4) % 36) / 6];
+        incumbent = extremes[(index - 15 * 32 * 4) % 6];
+      end
+
+      level = node < 8 ? 1 : node < 12 ? 2 : node < 14 ? 3 : 4;
+      first_node = level == 1 ? 0 : level == 2 ? 8 : level == 3 ? 12 : 14;
+      send_node_pair(level, node - first_node, candidate, incumbent);
+    end
+
+    // all equal, then random sets
+    for (int v = 0; v < 66; v++) begin
+      logic [OUTPUTS-1:0][31:0] logits;
+      for (int o = 0; o < OUTPUTS; o++) begin
+        case (v)
+          0: logits[o] = 32'h1234_5678;
+          1: logits[o] = 32'h8000_0000;
+          default: logits[o] = chance(30) ? logit_plan[o] : stimulus_random();
+        endcase
+      end
+      send_logits(logits);
+    end
+    wait_drained();
+  endtask
+
   // packets, texels and results from the reference model's vector files
   task automatic test_vectors();
     string names [4] = '{"tests/cases/vectors_count.hex", "tests/cases/vectors_qry.hex",
@@ -1342,6 +1481,7 @@ module hornbill_occ_tb;
       "coords": test_coords();
       "stalls": test_stalls();
       "reset": test_reset();
+      "argmax": test_argmax();
       "vectors": test_vectors();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
