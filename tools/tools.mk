@@ -93,5 +93,17 @@ equiv: $(EQUIV_NETLIST)
 	  eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -n 8 run.log; \
 	  echo "equivalence check exit $$status"; exit $$status
 
+# four-state reset check: the controls are known from the edge at which a
+# one-cycle reset has acted, starting from unknown registers and memories
+RESET_CHECK_SOURCES := $(RTL_SOURCES) $(addprefix $(TOOLS_ROOT)/tb/,models/kit_cells.sv \
+  models/fakeram_256x128.sv models/fakeram7_64x256.sv hb_tb_model_pkg.sv hornbill_occ_reset_tb.sv)
+
+.PHONY: reset_check
+reset_check:
+	mkdir -p $(TOOLS_ROOT)/build/reset_check
+	cd $(TOOLS_ROOT) && poppy sim $(RESET_CHECK_SOURCES) --top hornbill_occ_reset_tb --threads 1 \
+	  > build/reset_check/run.log 2>&1; status=$$?; tail -n 3 build/reset_check/run.log; \
+	  grep -q 'RESET CHECK PASS' build/reset_check/run.log || status=1; exit $$status
+
 # The including Makefile keeps its own default goal.
 .DEFAULT_GOAL := $(tools_default_goal)
