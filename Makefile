@@ -163,3 +163,18 @@ SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 scan_check:
 	python3 $(ROOT)/scripts/scan_shift_check.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
 	  --work $(BUILD)/scan_check/run
+
+# Full sign-off
+#
+# Rebuilds what changed up to the GDS, runs the whole sign-off, then the
+# project's own checks. Every part runs even when an earlier one fails, and
+# the target fails if any of them did.
+.PHONY: signoff
+signoff: final
+	@cd $(ROOT) && status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/hornbill_occ || status=1; \
+	$(MAKE) -f $(ROOT)/Makefile scan_check || status=1; \
+	$(MAKE) -f $(ROOT)/Makefile reset_check || status=1; \
+	python3 $(ROOT)/scripts/vt_share.py $(FLOW_DIR)/6_final.v || status=1; \
+	$(MAKE) -f $(ROOT)/Makefile check_floorplan || status=1; \
+	echo "project checks and sign-off: exit $$status"; exit $$status

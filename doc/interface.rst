@@ -124,7 +124,8 @@ undefined.
 The loader fills the two tile buffers alternately, buffer 0 first after
 reset. At the first texel of a set it takes the oldest entry of the
 geometry queue, and it holds ``tex_ready`` low while that queue is empty or
-while the next buffer is not free. A buffer is free after reset and after a
+while the next buffer is not free. Once the first texel of a set is taken,
+``tex_ready`` stays high until the texel with ``tex_last`` is taken. A buffer is free after reset and after a
 TILE packet has released it as described above.
 
 The host sends the GEOMETRY packet of set ``n`` after the TILE packet that
@@ -254,7 +255,8 @@ Throughput
 With queries and texels streaming and ``res_ready`` high, the block returns
 one result every ``T`` cycles (16 at 32 lanes). Tile loads into the idle
 buffer are hidden behind queries to the other one. A WEIGHT, BIAS or SHIFT
-packet drains the MLP, which costs the pipeline's latency once.
+packet drains the MLP, which costs the pipeline's latency once. With no
+query in flight, WEIGHT, BIAS and SHIFT packets are taken at one a cycle.
 
 Reset
 -----

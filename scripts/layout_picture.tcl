@@ -18,4 +18,9 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 
-save_image -resolution 0.15 $::env(LAYOUT_PNG)
+# um per pixel
+set resolution 0.15
+if {[info exists ::env(LAYOUT_RESOLUTION)]} {
+  set resolution $::env(LAYOUT_RESOLUTION)
+}
+save_image -resolution $resolution $::env(LAYOUT_PNG)
