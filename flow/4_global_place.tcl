@@ -39,22 +39,42 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 }
 set inputs [lsort -integer -index 1 $inputs]
 
+# A net left without loads loses its drivers, and so on up their cone.
+# Synthesis buffered the tied-low scan outputs, so the tie alone is not
+# enough: a buffer left on the port's old net would drive a second net of
+# the port's name in the written netlist.
+proc remove_unloaded_cone {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_unloaded_cone $input
+    }
+  }
+}
+
 proc connect_port {block name net} {
   set bterm [$block findBTerm $name]
   set old [$bterm getNet]
   if {$old ne "NULL"} {
     $bterm disconnect
-    # drop the tie cell that held the output low, once nothing else uses it
-    set users [lmap iterm [$old getITerms] {[$iterm getInst] getName}]
-    set ties [lmap iterm [$old getITerms] {
-      expr {[string match TIE* [[[$iterm getInst] getMaster] getName]] ? [$iterm getInst] : [continue]}
-    }]
-    if {[llength $users] == [llength $ties] && [llength [$old getBTerms]] == 0} {
-      foreach tie $ties {
-        odb::dbInst_destroy $tie
-      }
-      odb::dbNet_destroy $old
-    }
+    remove_unloaded_cone $old
   }
   $bterm connect $net
 }

@@ -72,3 +72,14 @@ input_ns = [0.0, 5.0]
 name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 5.0]
+
+# structure
+[[allow]]
+what = "constant_output"
+names = ["res_data[36]", "res_data[37]", "res_data[38]", "res_data[39]", "res_data[40]", "res_data[41]", "res_data[42]", "res_data[43]", "res_data[44]", "res_data[45]", "res_data[46]", "res_data[47]"]
+reason = "the result format holds twelve zero bits between the tag and the class"
+
+[[allow]]
+what = "unread_input"
+names = ["qry_data[52]", "qry_data[53]", "qry_data[54]", "qry_data[55]", "qry_data[56]", "qry_data[57]", "qry_data[58]", "qry_data[59]"]
+reason = "no packet kind has a field in bits 59 to 52 of the query stream, which are ignored"
