@@ -9,9 +9,10 @@ set thread_count 8
 set target_utilization 0.56
 set aspect_ratio 1.6
 set core_margin 2.16
-# Core size in um once the outline is frozen; empty while it follows the netlist.
-set core_width ""
-set core_height ""
+# Core size in um, frozen at RTL freeze. Empty values derive it from the
+# netlist at the target utilization, which gave these for the frozen RTL.
+set core_width 232.794
+set core_height 145.530
 set macro_halo 2.16
 # Least gap between the back sides of neighbouring bank pairs, one site
 set bank_back_gap 0.054

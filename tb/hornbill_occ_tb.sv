@@ -213,6 +213,7 @@ module hornbill_occ_tb;
   longint       first_result_cycle;
   longint       last_result_cycle;
   longint       last_progress_cycle;
+  int           config_checks;
 
   // reference vectors
   logic [63:0]  vector_packets [65536];
@@ -432,9 +433,29 @@ module hornbill_occ_tb;
   logic rst_seen3;
   logic [63:0] result_hold;
 
+  // stream state seen at the ports
+  bit texel_set_open;
+  bit packets_blocked;
+
+  // Whether a packet just taken may still hold up later ones in the front
+  // end. A QUERY clears it, because the rate check waits for the query's
+  // result, which it gives only after every packet up to it has moved on.
+  function automatic bit packet_may_wait(logic [63:0] packet, bit idle, bit blocked);
+    case (packet[63:60])
+      KIND_QUERY: return 1'b0;
+      KIND_GEOMETRY, KIND_TILE: return 1'b1;
+      default: return blocked || !idle;
+    endcase
+  endfunction
+
+  function automatic bit is_config(logic [63:0] packet);
+    return packet[63:60] inside {KIND_WEIGHT, KIND_BIAS, KIND_SHIFT};
+  endfunction
+
   // monitor
   always @(posedge clk) begin
     bit in_reset;
+    bit idle;
     cycle = cycle + 1;
     in_reset = !rst_seen2;
     if (in_reset) begin
@@ -450,8 +471,22 @@ module hornbill_occ_tb;
           fail($sformatf("res_data %h is not cleared by reset", res_data));
         end
         result_hold = '0;
+        texel_set_open = 1'b0;
+        packets_blocked = 1'b0;
         reset_model();
       end else begin
+        // A query is in flight from its acceptance until its result is taken.
+        idle = expected.size() == 0;
+        if (texel_set_open && tex_ready !== 1'b1) begin
+          fail($sformatf("tex_ready %b before the last texel of tile set %0d was taken", tex_ready, load_set));
+        end
+        if (idle && !packets_blocked && qry_valid === 1'b1 && is_config(qry_data)) begin
+          config_checks++;
+          if (qry_ready !== 1'b1) begin
+            fail($sformatf("qry_ready %b for packet %h with no query in flight", qry_ready, qry_data));
+          end
+        end
+
         if (res_valid === 1'b0 && res_data !== result_hold) begin
           fail($sformatf("res_data %h changed to %h while res_valid is low", result_hold, res_data));
         end
@@ -464,11 +499,13 @@ module hornbill_occ_tb;
         end
         if (qry_valid && qry_ready) begin
           take_packet(qry_data);
+          packets_blocked = packet_may_wait(qry_data, idle, packets_blocked);
           packet_taken = 1'b1;
           last_progress_cycle = cycle;
         end
         if (tex_valid && tex_ready) begin
           take_texel(tex_last, tex_data);
+          texel_set_open = !tex_last;
           texel_taken = 1'b1;
           last_progress_cycle = cycle;
         end
@@ -808,6 +845,8 @@ module hornbill_occ_tb;
   // WEIGHT, BIAS and SHIFT between queries
   task automatic test_config();
     logic [255:0] row;
+    int checks_before;
+    int config_count;
 
     apply_reset(2);
     set_idle(0, 0, 20);
@@ -880,6 +919,19 @@ module hornbill_occ_tb;
     send_queries(FULL_TILE, 10);
     set_idle(0, 0, 85);
     wait_drained();
+
+    // With every result returned, a whole configuration back to back must be
+    // taken at one packet a cycle.
+    set_idle(0, 0, 0);
+    checks_before = config_checks;
+    send_config(4, 12, 1'b1);
+    config_count = packet_queue.size();
+    send_queries(FULL_TILE, 12);
+    wait_drained();
+    if (config_checks - checks_before != config_count) begin
+      fail($sformatf("%0d of %0d configuration packets were offered with no query in flight",
+                     config_checks - checks_before, config_count));
+    end
   endtask
 
   // TILE against the loader and the reads in flight
@@ -1433,6 +1485,9 @@ module hornbill_occ_tb;
     rst_seen2 = 1'b1;
     rst_seen3 = 1'b1;
     result_hold = '0;
+    texel_set_open = 1'b0;
+    packets_blocked = 1'b0;
+    config_checks = 0;
     qry_valid = 1'b0;
     qry_data = '0;
     tex_valid = 1'b0;

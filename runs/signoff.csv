@@ -1,0 +1,16 @@
+name,figure,value
+hornbill_occ,bench_lanes,32
+hornbill_occ,bench_query_interval_cycles,16
+hornbill_occ,bench_workload_queries,2048
+hornbill_occ,cell_area_um2,7370.5
+hornbill_occ,core_area_um2,33878.5
+hornbill_occ,die_area_um2,35531.5
+hornbill_occ,excepted_endpoints,0
+hornbill_occ,exceptions,2
+hornbill_occ,hold_slack_ns,0.012653
+hornbill_occ,period_ns,0.889
+hornbill_occ,power_mw,62.1964
+hornbill_occ,setup_slack_ns,0.040101
+hornbill_occ,synth_cells,43360
+hornbill_occ,timed_endpoints,36536
+hornbill_occ,wire_length_um,345183
