@@ -170,7 +170,7 @@ scan_check:
 # project's own checks. Every part runs even when an earlier one fails, and
 # the target fails if any of them did.
 .PHONY: signoff
-signoff: final
+signoff: final views
 	@cd $(ROOT) && status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/hornbill_occ || status=1; \
 	$(MAKE) -f $(ROOT)/Makefile scan_check || status=1; \
@@ -178,3 +178,39 @@ signoff: final
 	python3 $(ROOT)/scripts/vt_share.py $(FLOW_DIR)/6_final.v || status=1; \
 	$(MAKE) -f $(ROOT)/Makefile check_floorplan || status=1; \
 	echo "project checks and sign-off: exit $$status"; exit $$status
+
+# Hand-off views
+#
+# Each corner's timing model is written in a session of its own, and the
+# slow session also writes the abstract.
+VIEWS_DIR := $(BUILD)/views
+CHECK_VIEWS := python3 $(ROOT)/scripts/check_views.py --netlist $(FLOW_DIR)/6_final.v --def $(FLOW_DIR)/6_final.def \
+  --config $(SIGNOFF_CONFIG) --slow $(VIEWS_DIR)/hornbill_occ_ss.lib --fast $(VIEWS_DIR)/hornbill_occ_ff.lib
+
+.PHONY: views check_views check_views_cases
+views: $(FLOW_DIR)/6_final.stamp $(FLOW_DIR)/6_final.gds.stamp
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)/logs
+	@for corner in slow fast; do \
+	  echo "views, $$corner: log in $(VIEWS_DIR)/logs/views_$$corner.log"; \
+	  VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) $(ROOT)/flow/views.tcl \
+	    > $(VIEWS_DIR)/logs/views_$$corner.log 2>&1 \
+	    || { grep -E "FLOW-ERROR|ERROR|Error" $(VIEWS_DIR)/logs/views_$$corner.log | tail -5; exit 1; }; \
+	  grep '^Views' $(VIEWS_DIR)/logs/views_$$corner.log; \
+	done
+	cp $(FLOW_DIR)/6_final.gds $(VIEWS_DIR)/hornbill_occ.gds
+	cp $(FLOW_DIR)/6_final.v $(VIEWS_DIR)/hornbill_occ.v
+	cp $(FLOW_DIR)/6_final.spef $(VIEWS_DIR)/hornbill_occ.spef
+	cp $(addprefix $(ROOT)/constraints/hornbill_occ_,common.sdc func.sdc shift.sdc) $(VIEWS_DIR)
+	$(MAKE) -f $(ROOT)/Makefile check_views
+
+check_views:
+	$(CHECK_VIEWS) --lef $(VIEWS_DIR)/hornbill_occ.lef
+
+# The check must fail on an abstract that lacks one port's pin.
+check_views_cases:
+	mkdir -p $(BUILD)/views_scratch
+	awk '/^  PIN res_valid$$/,/^  END res_valid$$/ {next} {print}' $(VIEWS_DIR)/hornbill_occ.lef \
+	  > $(BUILD)/views_scratch/pin_removed.lef
+	! grep -q 'PIN res_valid$$' $(BUILD)/views_scratch/pin_removed.lef
+	! $(CHECK_VIEWS) --lef $(BUILD)/views_scratch/pin_removed.lef
