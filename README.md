@@ -15,10 +15,10 @@ channel, and the weight memory sits in the south-east corner.
 
 ## Targets and results
 
-Status: one whole run of the sign-off command gave **SIGNOFF PASS** on the
-routed layout (run `signoff_pass` in `runs/`), and the project's own checks
-passed on it. The final check of the release is the clean-checkout run of
-`make signoff` described in `runs/release.rst`.
+Status: **signed off.** `make signoff` from a clean checkout of commit
+8cf6c0b gave SIGNOFF PASS in both modes at SS, TT and FF, and the project's
+own checks passed (run `release` in `runs/`). Every figure below comes from
+that layout, which is the layout of run `signoff_pass`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -37,7 +37,7 @@ passed on it. The final check of the release is the clean-checkout run of
 | Clock | skew, port registers near the mean | skew 22.6 ps, port registers within 11.3 ps of the mean, slew 30.0 ps | `signoff_pass` |
 | DRC and LVS | no error class beyond a stock block's | pass | `signoff_pass` |
 | Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | `signoff_pass` |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `signoff_pass` |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `release` |
 
 Power (62.2 mW at TT on the workload) and the IR drop rest on the macros'
 typical-only Liberty views and their fixed powers, and the SRAM timing on
