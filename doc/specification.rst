@@ -244,8 +244,11 @@ Floorplan and power
 The outline is a rectangle of about 1.6:1 with the long side east-west, at
 56% utilization at floorplan (standard cells and macros over the core area).
 The macros take 8 x 16.72 x 84.0 + 33.25 x 46.8 = 12,792 um2. With about
-7,500 um2 of cells the core is near 240 x 150 um. The exact outline follows
-from the first synthesis and is frozen at RTL freeze.
+7,500 um2 of cells the core is near 240 x 150 um. The outline was frozen at
+RTL freeze: the frozen netlist's 6,301 um2 of cells and taps with the
+macros at 56% give a core of 232.794 x 145.530 um and, with a 2.16 um
+margin, a die of 237.114 x 149.850 um (1.58:1). The channels between the
+banks of a pair are about 19 um wide and the middle channel about 22.8 um.
 
 The eight tile banks stand in a row along the north edge as four facing
 pairs: bank ``k`` of buffer 0 mirrored, a channel, and bank ``k`` of buffer
