@@ -69,3 +69,9 @@ out.
 
 Not run here: a top that reads the LEF and Liberty views, and the kit's DRC
 deck outside the 72 of 360 windows that the sign-off command drew.
+
+The same layout also passed the release bars, with which nothing may stand
+open (``signoff run signoff/hornbill_occ.toml --release``)::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS hornbill_occ: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
