@@ -60,3 +60,8 @@ min = 2000
 figure = "bench_lanes"
 min = 24
 max = 32
+
+# Outline frozen at RTL freeze: die 237.114 x 149.850 um at 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 35532
