@@ -182,16 +182,34 @@ signoff: final views
 # Hand-off views
 #
 # Each corner's timing model is written in a session of its own, and the
-# slow session also writes the abstract.
+# slow session also writes the abstract. The hand-off SDC of each mode and
+# corner writes out the clock arrival that the signed-off port budgets count
+# from, and must give every port the signed-off slack in a timer session that
+# reads only the views and the kit's libraries.
 VIEWS_DIR := $(BUILD)/views
+PORTS_DIR := $(VIEWS_DIR)/ports
+STA ?= sta -no_splash -exit
+VIEW_MODES := func shift
+VIEW_CORNERS := slow fast
+view_tag = $(if $(filter slow,$(1)),ss,ff)
 CHECK_VIEWS := python3 $(ROOT)/scripts/check_views.py --netlist $(FLOW_DIR)/6_final.v --def $(FLOW_DIR)/6_final.def \
   --config $(SIGNOFF_CONFIG) --slow $(VIEWS_DIR)/hornbill_occ_ss.lib --fast $(VIEWS_DIR)/hornbill_occ_ff.lib
 
-.PHONY: views check_views check_views_cases
+# Port slacks of the views under one SDC: $(call port_timing,SDC,CORNER,REPORT,TREE_BUILT)
+port_timing = TREE_BUILT=$(4) VIEW_CORNER=$(2) VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(1) PORT_REPORT=$(3) \
+  $(STA) $(ROOT)/scripts/port_timing.tcl > $(basename $(3)).log 2>&1 \
+  || { grep -E "^Error" $(basename $(3)).log | tail -3; exit 1; }
+
+# Committed copies, compared with each build by sign-off
+COMMITTED_VIEWS := $(ROOT)/tools/views
+HANDOFF_SDC_DIR := $(ROOT)/constraints/handoff
+HANDOFF_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),hornbill_occ_$(mode)_$(call view_tag,$(corner)).sdc))
+
+.PHONY: views handoff_sdc check_views check_handoff_sdc check_views_cases update_views
 views: $(FLOW_DIR)/6_final.stamp $(FLOW_DIR)/6_final.gds.stamp
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)/logs
-	@for corner in slow fast; do \
+	@for corner in $(VIEW_CORNERS); do \
 	  echo "views, $$corner: log in $(VIEWS_DIR)/logs/views_$$corner.log"; \
 	  VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) $(ROOT)/flow/views.tcl \
 	    > $(VIEWS_DIR)/logs/views_$$corner.log 2>&1 \
@@ -201,16 +219,59 @@ views: $(FLOW_DIR)/6_final.stamp $(FLOW_DIR)/6_final.gds.stamp
 	cp $(FLOW_DIR)/6_final.gds $(VIEWS_DIR)/hornbill_occ.gds
 	cp $(FLOW_DIR)/6_final.v $(VIEWS_DIR)/hornbill_occ.v
 	cp $(FLOW_DIR)/6_final.spef $(VIEWS_DIR)/hornbill_occ.spef
-	cp $(addprefix $(ROOT)/constraints/hornbill_occ_,common.sdc func.sdc shift.sdc) $(VIEWS_DIR)
+	$(MAKE) -f $(ROOT)/Makefile handoff_sdc
 	$(MAKE) -f $(ROOT)/Makefile check_views
 
-check_views:
+# the four timer sessions with the signed-off constraints run side by side
+handoff_sdc:
+	rm -rf $(PORTS_DIR)
+	mkdir -p $(PORTS_DIR)
+	@pids=""; \
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  ( $(call port_timing,$(ROOT)/constraints/hornbill_occ_$$mode.sdc,$$corner,$(PORTS_DIR)/signoff_$${mode}_$$corner.txt,1) ) & \
+	  pids="$$pids $$!"; \
+	done; done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  tag=$$( [ $$corner = slow ] && echo ss || echo ff ); \
+	  python3 $(ROOT)/scripts/write_handoff_sdc.py --mode $$mode --report $(PORTS_DIR)/signoff_$${mode}_$$corner.txt \
+	    --out $(VIEWS_DIR)/hornbill_occ_$${mode}_$$tag.sdc || exit 1; \
+	  echo "hand-off SDC: $(VIEWS_DIR)/hornbill_occ_$${mode}_$$tag.sdc"; \
+	done; done
+
+check_views: check_handoff_sdc
 	$(CHECK_VIEWS) --lef $(VIEWS_DIR)/hornbill_occ.lef
 
-# The check must fail on an abstract that lacks one port's pin.
+check_handoff_sdc:
+	@pids=""; \
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  tag=$$( [ $$corner = slow ] && echo ss || echo ff ); \
+	  ( $(call port_timing,$(VIEWS_DIR)/hornbill_occ_$${mode}_$$tag.sdc,$$corner,$(PORTS_DIR)/handoff_$${mode}_$$corner.txt,0) ) & \
+	  pids="$$pids $$!"; \
+	done; done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  tag=$$( [ $$corner = slow ] && echo ss || echo ff ); \
+	  python3 $(ROOT)/scripts/check_handoff_sdc.py --sdc $(VIEWS_DIR)/hornbill_occ_$${mode}_$$tag.sdc \
+	    --signoff $(PORTS_DIR)/signoff_$${mode}_$$corner.txt --handoff $(PORTS_DIR)/handoff_$${mode}_$$corner.txt \
+	    || status=1; \
+	done; done; exit $$status
+
+# Both checks must fail on a broken copy: an abstract that lacks one port's
+# pin, and a hand-off SDC that lacks the budget of one port.
 check_views_cases:
+	rm -rf $(BUILD)/views_scratch
 	mkdir -p $(BUILD)/views_scratch
 	awk '/^  PIN res_valid$$/,/^  END res_valid$$/ {next} {print}' $(VIEWS_DIR)/hornbill_occ.lef \
 	  > $(BUILD)/views_scratch/pin_removed.lef
 	! grep -q 'PIN res_valid$$' $(BUILD)/views_scratch/pin_removed.lef
 	! $(CHECK_VIEWS) --lef $(BUILD)/views_scratch/pin_removed.lef
+	grep -v 'tex_ready' $(VIEWS_DIR)/hornbill_occ_func_ss.sdc > $(BUILD)/views_scratch/budget_removed.sdc
+	$(call port_timing,$(BUILD)/views_scratch/budget_removed.sdc,slow,$(BUILD)/views_scratch/budget_removed.txt,0)
+	! python3 $(ROOT)/scripts/check_handoff_sdc.py --sdc $(BUILD)/views_scratch/budget_removed.sdc \
+	  --signoff $(PORTS_DIR)/signoff_func_slow.txt --handoff $(BUILD)/views_scratch/budget_removed.txt
+
+# Takes the views of this build as the committed ones.
+update_views:
+	cp $(addprefix $(VIEWS_DIR)/,hornbill_occ.lef hornbill_occ_ss.lib hornbill_occ_ff.lib) $(COMMITTED_VIEWS)/
+	cp $(addprefix $(VIEWS_DIR)/,$(HANDOFF_SDCS)) $(HANDOFF_SDC_DIR)/

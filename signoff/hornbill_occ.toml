@@ -24,6 +24,19 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
+# committed hand-off views, rebuilt by make views
+[[rebuilt]]
+committed = "tools/views/hornbill_occ.lef"
+built = "build/views/hornbill_occ.lef"
+
+[[rebuilt]]
+committed = "tools/views/hornbill_occ_*.lib"
+built = "build/views/hornbill_occ_*.lib"
+
+[[rebuilt]]
+committed = "constraints/handoff/hornbill_occ_*.sdc"
+built = "build/views/hornbill_occ_*.sdc"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
