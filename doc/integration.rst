@@ -10,27 +10,44 @@ Views
 -----
 
 ``make views`` builds the hand-off views from the routed layout into
-``build/views``.
+``build/views``, and ``make signoff`` packs them with the constraints and
+the sign-off record into ``build/handoff/hornbill_occ_1.0``, with a
+``SHA256SUMS`` list and the commit they were built from.
 
-=============================  ==============================================
-File                           Contents
-=============================  ==============================================
-``hornbill_occ.gds``           Layout with the standard cells merged; the
-                               SRAM macros are the kit's, referenced by name
-``hornbill_occ.lef``           Abstract, 237.114 x 149.850 um, signal pins on
-                               M4 and M5, supply pins on M9, M1 to M9 blocked
-``hornbill_occ_ss.lib``        Timing model at SS (0.63 V, 100 C)
-``hornbill_occ_ff.lib``        Timing model at FF
-``hornbill_occ.v``             Final netlist, with scan
-``hornbill_occ.spef``          Parasitics of the routed layout
-``hornbill_occ_*.sdc``         Constraints of the ``func`` and ``shift`` modes
-=============================  ==============================================
+=================================  ==========================================
+File                               Contents
+=================================  ==========================================
+``hornbill_occ.gds``               Layout with the standard cells merged; the
+                                   SRAM macros are the kit's, referenced by
+                                   name
+``hornbill_occ.lef``               Abstract, 237.114 x 149.850 um, signal
+                                   pins on M4 and M5, supply pins on M9, M1
+                                   to M9 blocked
+``hornbill_occ_ss.lib``            Timing model at SS (0.63 V, 100 C)
+``hornbill_occ_ff.lib``            Timing model at FF
+``hornbill_occ.v``                 Final netlist, with scan
+``hornbill_occ.spef``              Parasitics of the routed layout
+``hornbill_occ_MODE_CORNER.sdc``   Constraints of the ``func`` and ``shift``
+                                   modes at SS and FF, self-contained
+=================================  ==========================================
+
+The abstract and the two timing models are also committed (``tools/views``,
+where they sit because the router stamps its name into them), and the four
+SDC files in ``constraints/handoff``. Sign-off compares every build with
+these copies, so the committed files are the ones that the sign-off record
+describes.
 
 Each timing model was written in a session with only its own corner loaded,
 from constraints without the driving cells, so that the clock port's driver
 is not counted into every arc. The arcs keep the 5% OCV derate of the
 block's constraints, so the top should leave the block's cell out of its
 own derate to avoid applying it twice.
+
+To time the block alone from its views, read the kit's Liberty of one
+corner (the LVT, RVT and SLVT libraries and the two SRAM views), the
+netlist and the SPEF, then that corner's SDC. In OpenSTA this gives every
+port the same setup and hold slack as the sign-off run; ``make views``
+checks that for all four files.
 
 Pins and supplies
 -----------------
@@ -59,7 +76,25 @@ Clock and timing
 The block's clock tree has a mean insertion delay of 238 ps at SS and 146 ps
 at FF, with 22.6 ps of skew at the registers, and every register on a port
 path lies within 11.3 ps of the mean. The port budgets below count from that
-mean arrival.
+mean arrival, so a launching or capturing register in the top should see
+its clock at about the same time as the block's registers do.
+
+The signed-off constraints refer each budget to the register nearest the
+mean arrival. The hand-off SDC writes that arrival out as a number, which is
+why there is one file per corner. Max budgets add the late arrival and min
+budgets the early one (OCV derate included). In function mode:
+
+======  ==================  =================  ===========================
+Corner  Early arrival (ps)  Late arrival (ps)  Example: ``tex_*`` max/min
+======  ==================  =================  ===========================
+SS      217.61              257.64             702.64 / 217.61 ps
+FF      135.12              157.69             602.69 / 135.12 ps
+======  ==================  =================  ===========================
+
+The shift-mode files carry their own arrivals, within 2 ps of these. An
+output budget is written the other way round, as the outside delay less
+the arrival (``res_*`` at SS: 400 - 257.64 = 142.36 ps max, -217.61 ps
+min). The block's constraints have no path exceptions.
 
 ================  =================  =======================================
 Ports             Budget outside     Meaning for the top
