@@ -167,17 +167,43 @@ scan_check:
 # Full sign-off
 #
 # Rebuilds what changed up to the GDS, runs the whole sign-off, then the
-# project's own checks. Every part runs even when an earlier one fails, and
-# the target fails if any of them did.
-.PHONY: signoff
+# project's own checks, and packs the hand-off. Every part runs even when an
+# earlier one fails, and the target fails if any of them did. The verdict
+# lines and the checks' output are kept beside the sign-off folder.
+.PHONY: signoff project_checks handoff
 signoff: final views
 	@cd $(ROOT) && status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/hornbill_occ || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/hornbill_occ > $(SIGNOFF_OUT)/hornbill_occ.txt 2>&1 || status=1; \
+	cat $(SIGNOFF_OUT)/hornbill_occ.txt; \
+	$(MAKE) -f $(ROOT)/Makefile project_checks > $(SIGNOFF_OUT)/project_checks.txt 2>&1 || status=1; \
+	cat $(SIGNOFF_OUT)/project_checks.txt; \
+	$(MAKE) -f $(ROOT)/Makefile handoff || status=1; \
+	echo "project checks and sign-off: exit $$status"; exit $$status
+
+project_checks:
+	@status=0; \
 	$(MAKE) -f $(ROOT)/Makefile scan_check || status=1; \
 	$(MAKE) -f $(ROOT)/Makefile reset_check || status=1; \
 	python3 $(ROOT)/scripts/vt_share.py $(FLOW_DIR)/6_final.v || status=1; \
 	$(MAKE) -f $(ROOT)/Makefile check_floorplan || status=1; \
-	echo "project checks and sign-off: exit $$status"; exit $$status
+	echo "project checks: exit $$status"; exit $$status
+
+# Hand-off package: views, constraints by mode and corner, integration notes
+# and the sign-off record, with a checksum list.
+RELEASE := 1.0
+HANDOFF_DIR := $(BUILD)/handoff/hornbill_occ_$(RELEASE)
+handoff:
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/views $(HANDOFF_DIR)/constraints $(HANDOFF_DIR)/signoff
+	cp $(addprefix $(VIEWS_DIR)/,hornbill_occ.gds hornbill_occ.lef hornbill_occ_ss.lib hornbill_occ_ff.lib \
+	  hornbill_occ.v hornbill_occ.spef) $(HANDOFF_DIR)/views/
+	cp $(addprefix $(VIEWS_DIR)/,$(HANDOFF_SDCS)) $(HANDOFF_DIR)/constraints/
+	cp $(ROOT)/doc/integration.rst $(ROOT)/doc/interface.rst $(HANDOFF_DIR)/
+	cp $(SIGNOFF_OUT)/hornbill_occ/report.json $(SIGNOFF_OUT)/hornbill_occ.txt $(SIGNOFF_OUT)/project_checks.txt \
+	  $(ROOT)/runs/signoff.csv $(ROOT)/runs/release.rst $(HANDOFF_DIR)/signoff/
+	cd $(HANDOFF_DIR) && git -C $(ROOT) describe --always --dirty --abbrev=12 > COMMIT && \
+	  find . -type f ! -name SHA256SUMS | LC_ALL=C sort | xargs sha256sum > SHA256SUMS
+	@echo "hand-off package: $(HANDOFF_DIR) ($$(wc -l < $(HANDOFF_DIR)/SHA256SUMS) files)"
 
 # Hand-off views
 #
