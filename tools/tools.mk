@@ -8,6 +8,7 @@
 #   PNR, PNR_RUN           the router with OpenROAD's command line; append a script
 #   SIM                    four-state simulation: $(SIM) -f FILES.f --top tb --seed N
 #   SIM_VERILATE           the simulator's Verilator front end
+#   SIM_TIMED, SIM_UNTIMED a netlist run with the delays of TIMED_SDF, and without any
 #   EQUIV_NETLIST          netlist that equiv proves; set it to the flow's last one
 #
 # Targets:
@@ -37,6 +38,9 @@ PNR := laypnr -threads $(TOOL_THREADS) -no_init -no_splash -exit
 PNR_RUN := $(PNR)
 SIM := poppy sim --threads $(TOOL_THREADS)
 SIM_VERILATE := poppy verilate
+# timed netlist runs: the testbench's files follow; TIMED_SDF names the delays
+SIM_TIMED = poppy sim --threads $(TOOL_THREADS) --timescale 1ps/1ps -sdf max:hornbill_occ_timed_tb.dut=$(TIMED_SDF)
+SIM_UNTIMED := poppy sim --threads $(TOOL_THREADS) --timescale 1ps/1ps -nospecify
 
 # synthesis
 SYNTH_DIR := $(TOOLS_ROOT)/build/synth
