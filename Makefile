@@ -177,6 +177,8 @@ signoff: final views
 	cat $(SIGNOFF_OUT)/hornbill_occ.txt; \
 	$(MAKE) -f $(ROOT)/Makefile project_checks > $(SIGNOFF_OUT)/project_checks.txt 2>&1 || status=1; \
 	cat $(SIGNOFF_OUT)/project_checks.txt; \
+	$(MAKE) -s -f $(ROOT)/Makefile power_by_unit > $(SIGNOFF_OUT)/power_by_unit.txt 2>&1 || status=1; \
+	cat $(SIGNOFF_OUT)/power_by_unit.txt; \
 	$(MAKE) -f $(ROOT)/Makefile handoff || status=1; \
 	echo "project checks and sign-off: exit $$status"; exit $$status
 
@@ -187,6 +189,32 @@ project_checks:
 	python3 $(ROOT)/scripts/vt_share.py $(FLOW_DIR)/6_final.v || status=1; \
 	$(MAKE) -f $(ROOT)/Makefile check_floorplan || status=1; \
 	echo "project checks: exit $$status"; exit $$status
+
+# Power by unit from the sign-off run's per-instance power, and the clock
+# gates' enable duty from its activity
+.PHONY: power_by_unit glitch
+power_by_unit:
+	python3 $(ROOT)/scripts/power_by_unit.py --run $(SIGNOFF_OUT)/hornbill_occ --netlist $(FLOW_DIR)/6_final.v
+
+# Lane glitch activity: the routed netlist on the reference vectors with
+# its TT delays and without, and the toggles of the lanes and accumulators
+GLITCH_DIR := $(BUILD)/power_record/glitch
+TIMED_SDF := $(GLITCH_DIR)/hornbill_occ_tt.sdf
+GLITCH_SOURCES = $(ROOT)/tb/hornbill_occ_timed_tb.sv $(FLOW_DIR)/6_final.v -f $(GLITCH_DIR)/cells.f \
+  $(ROOT)/tb/models/fakeram_256x128.sv $(ROOT)/tb/models/fakeram7_64x256.sv
+
+glitch: $(FLOW_DIR)/6_final.stamp
+	rm -rf $(GLITCH_DIR)
+	mkdir -p $(GLITCH_DIR)
+	TIMED_DIR=$(GLITCH_DIR) $(STA) $(ROOT)/scripts/timed_sdf.tcl > $(GLITCH_DIR)/sdf.log 2>&1
+	python3 $(ROOT)/scripts/timed_prepare.py --netlist $(FLOW_DIR)/6_final.v --out $(GLITCH_DIR)
+	cd $(ROOT) && $(SIM_TIMED) --top hornbill_occ_timed_tb -I $(GLITCH_DIR) $(GLITCH_SOURCES) \
+	  +dump=$(GLITCH_DIR)/timed.vcd > $(GLITCH_DIR)/timed.log 2>&1 || { tail -n 5 $(GLITCH_DIR)/timed.log; exit 1; }
+	cd $(ROOT) && $(SIM_UNTIMED) --top hornbill_occ_timed_tb -I $(GLITCH_DIR) $(GLITCH_SOURCES) \
+	  +dump=$(GLITCH_DIR)/untimed.vcd > $(GLITCH_DIR)/untimed.log 2>&1 || { tail -n 5 $(GLITCH_DIR)/untimed.log; exit 1; }
+	grep -h 'TIMED RUN' $(GLITCH_DIR)/timed.log $(GLITCH_DIR)/untimed.log
+	python3 $(ROOT)/scripts/timed_toggles.py $(GLITCH_DIR)/timed.vcd --nets $(GLITCH_DIR)/timed_nets.tsv
+	python3 $(ROOT)/scripts/timed_toggles.py $(GLITCH_DIR)/untimed.vcd --nets $(GLITCH_DIR)/timed_nets.tsv
 
 # Hand-off package: views, constraints by mode and corner, integration notes
 # and the sign-off record, with a checksum list.
@@ -200,7 +228,8 @@ handoff:
 	cp $(addprefix $(VIEWS_DIR)/,$(HANDOFF_SDCS)) $(HANDOFF_DIR)/constraints/
 	cp $(ROOT)/doc/integration.rst $(ROOT)/doc/interface.rst $(HANDOFF_DIR)/
 	cp $(SIGNOFF_OUT)/hornbill_occ/report.json $(SIGNOFF_OUT)/hornbill_occ.txt $(SIGNOFF_OUT)/project_checks.txt \
-	  $(ROOT)/runs/signoff.csv $(ROOT)/runs/release.rst $(HANDOFF_DIR)/signoff/
+	  $(SIGNOFF_OUT)/power_by_unit.txt $(ROOT)/runs/signoff.csv $(ROOT)/runs/release.rst $(ROOT)/runs/power.rst \
+	  $(HANDOFF_DIR)/signoff/
 	cd $(HANDOFF_DIR) && git -C $(ROOT) describe --always --dirty --abbrev=12 > COMMIT && \
 	  find . -type f ! -name SHA256SUMS | LC_ALL=C sort | xargs sha256sum > SHA256SUMS
 	@echo "hand-off package: $(HANDOFF_DIR) ($$(wc -l < $(HANDOFF_DIR)/SHA256SUMS) files)"
