@@ -26,8 +26,8 @@ DR-3      serious   On a stall the frozen address makes the        On a stall th
 DR-4      serious   A TILE released the old buffer while a query   The buffer returns only when no query bound     ``tiles`` run (TILE after 3,
                     had planes still to enter the window, and a    to it has a read left to grant, counted from    6, 10 and 24 queries with
                     read and a write could meet on one bank. Two   acceptance by the corner unit. TILE clears the  ``res_ready`` low for 1,000
-                    TILEs in a row pointed queries at a stale set. closed state. The bank wrapper asserts that a   cycles; two TILEs in a row);
-                                                                   read and a write never meet.                    bank wrapper assertion
+                    TILEs in a row pointed queries at a stale      closed state. The bank wrapper asserts that a   cycles; two TILEs in a row);
+                    set.                                           read and a write never meet.                    bank wrapper assertion
 DR-5      serious   Corners clamped at the far edge fell two to a  The coordinate is clamped before the corners    ``coords`` run (every plane and
                     bank.                                          are formed (``u = U_p - 2``, ``fu = 64``).      axis at (U_p - 1) x 64 + f
                                                                                                                    for f = 0, 1, 32, 63, and
@@ -47,11 +47,11 @@ R2-1      serious   A TILE sent before the current set had         A TILE waits 
                     left the buffer that the loader later closed   takes its turn.                                 late, behind back-to-back
                     marked ready, so every later set read the                                                      TILEs); ``backpressure`` runs
                     wrong data.
-G-1       minor     The same-word merge can never fire: the        None. The merge logic is kept as the            Recorded; coverage reaches the
-                    corner unit enters one plane a cycle, one      requirements describe it. Results do not        merge lines but no run sees a
-                    entry in each bank queue, and every bank       depend on it.                                   merge
-                    grants every cycle, so no bank ever holds two
-                    pending entries.
+G-1       minor     The same-word merge can never fire: the        None. The merge logic is kept as the            Assertion ``a_single_pending``
+                    corner unit enters one plane a cycle, one      requirements describe it. Results do not        in ``hb_bank_queue``, checked
+                    entry in each bank queue, and every bank       depend on it.                                   in every bench run; coverage
+                    grants every cycle, so no bank ever holds two                                                  reaches the merge lines but no
+                    pending entries.                                                                               run sees a merge
 ========  ========  =============================================  ==============================================  ==============================
 
 Budgets recomputed without a fault: macro area 12,792 um2, 231 of 256 words

@@ -164,6 +164,13 @@ module hb_bank_queue (
   a_grant_single: assert property (@(posedge clk) disable iff (!rst_n)
     rst_n && $past(rst_n) && $past(rst_n, 2) |-> $onehot0(grant) && (rd_en == (grant != 4'b0000)));
 
+  // Each bank grants every cycle and the corner unit enters one plane a
+  // cycle, so an entry should never wait behind another. The same-word merge
+  // therefore never fires, and this check catches the first cycle in which
+  // it could.
+  a_single_pending: assert property (@(posedge clk) disable iff (!rst_n)
+    rst_n && $past(rst_n) && $past(rst_n, 2) |-> $onehot0(pending));
+
   for (genvar row = 0; row < 4; row++) begin : g_same_row
     for (genvar column = 0; column < 4; column++) begin : g_same_column
       if (row != column) begin : g_pair
