@@ -59,7 +59,8 @@
       "+test=stalls +seed=6",
       "+test=reset +seed=7",
       "+test=argmax +seed=8",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=latency +seed=9"
     ],
     "timescale": "1ns/1ps"
   },

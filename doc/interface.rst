@@ -258,6 +258,83 @@ buffer are hidden behind queries to the other one. A WEIGHT, BIAS or SHIFT
 packet drains the MLP, which costs the pipeline's latency once. With no
 query in flight, WEIGHT, BIAS and SHIFT packets are taken at one a cycle.
 
+Latency
+-------
+
+Latency is counted in rising edges, from the edge at which a QUERY packet is
+transferred to the first edge at which its result is offered (``res_valid``
+high). With ``res_ready`` high the result is transferred at that edge. The
+figures below are for 32 lanes. They hold with ``res_ready`` high, with no
+WEIGHT, BIAS or SHIFT packet in flight, with the query's tile set closed,
+and with no packet ahead of the query waiting for a tile set or for room in
+the geometry queue.
+
+A query that finds the block empty is offered its result exactly 64 cycles
+after its transfer. That is the depth of the pipeline:
+
+=================  ==============================================================
+Edge after         Step
+transfer
+=================  ==============================================================
+1                  The packet leaves the skid buffer and the corner unit takes
+                   the query
+2 to 4             The three planes issue, one a cycle
+5                  Plane 0 leaves the corner unit's four stages
+6 to 8             Plane 0 enters the bank queues, its words are read and then
+                   captured
+9 to 20            The twelve corners go to the blend, one a cycle
+21 to 23           Last product, last sum, feature register
+24                 The idle MLP leaves its parked step and starts a slot
+25 to 42           Layer one: sixteen rows, then the last product and sum
+43                 Hidden register
+43 to 60           Layer two: sixteen rows, then the last product and sum
+61 and 62          Argmax, two stages
+63                 Result register, ``res_valid`` rises
+64                 Result offered
+=================  ==============================================================
+
+Behind another query the MLP may still be running. It works in slots of
+``T`` cycles and parks at the end of the slot in which the previous result
+is offered, unless a feature is waiting by then. A query whose feature
+arrives in time joins the running slot grid, and it does not wait for the
+MLP to leave its parked step, which saves one cycle. At the ports, let
+``A`` be the edge of the query's transfer and ``P`` the edge at which the
+previous result was offered. If ``A + 64 > P + 3T`` (``P + 48``), the MLP
+has parked and the result comes at ``A + 64``. Otherwise it comes at the
+first edge ``P + kT``, with ``k`` at least 1, that is not before ``A + 63``.
+For example, with ``P = 1000``, a query transferred at 960 gets its result
+at 1032 (72 cycles), one transferred at 969 also at 1032 (63 cycles), one
+transferred at 980 at 1048 (68 cycles) and one transferred at 990 at 1054
+(64 cycles).
+
+Under these conditions the latency lies between 63 and 127 cycles, and
+under any conditions it is never below 63 cycles. It is longest in a
+sustained stream, where a query always waits at the port. Then every buffer
+in front of the MLP is full, and five queries are ahead of a new one (in the
+skid buffer's output register, the corner unit, the gather window, the
+blend's accumulator and the feature register). The new query reaches the
+MLP 63 cycles later than in an empty block, and the latency settles at
+exactly 127 cycles, with one result every ``T`` cycles.
+
+When the conditions do not hold, the latency grows as follows.
+
+* With ``res_ready`` low, results wait in the result register and its skid
+  register and then in the argmax. The MLP then freezes until its finished
+  logits can move on, which shifts the slot grid. Every query in flight is
+  delayed, and the delay has no bound beyond the host's own.
+* A WEIGHT, BIAS or SHIFT packet waits until every earlier query has left
+  the MLP, and the queries behind it wait too. The first query after it
+  then starts into an empty MLP.
+* A QUERY whose read buffer holds no closed set, a TILE before the current
+  set has closed, and a GEOMETRY while the queue holds two entries wait, and
+  every later packet waits behind them. The wait adds to the latency of a
+  query that waits and of every query transferred behind it.
+* A reset drops every query in flight, and no result comes for them.
+
+The time that a query waits at the port with ``qry_ready`` low is not part
+of its latency, so a host that sends faster than one query every ``T``
+cycles sees the stream slowed at ``qry_ready``.
+
 Reset
 -----
 

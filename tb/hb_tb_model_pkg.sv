@@ -9,6 +9,12 @@ package hb_tb_model_pkg;
   localparam int OUTPUTS = 16;
   localparam int BANK_WORDS = 256;
 
+  // result latency in cycles from the query's transfer, with res_ready high
+  localparam int RESULT_LATENCY = 64;
+  localparam int RESULT_LATENCY_MIN = 63;
+  localparam int RESULT_LATENCY_MAX = 127;
+  localparam int SLOT_GRID_HOLD = 3 * SLOT_CYCLES;
+
   // packet kinds
   localparam logic [3:0] KIND_QUERY = 4'd1;
   localparam logic [3:0] KIND_WEIGHT = 4'd2;

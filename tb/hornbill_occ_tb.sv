@@ -177,6 +177,8 @@ module hornbill_occ_tb;
     logic [63:0] packet;
     logic [31:0] set_index;
     logic [63:0] accept_cycle;
+    logic        held_up;
+    logic        alone;
     logic [SLOT_CYCLES-1:0] rows_known;
     mlp_config_t config_state;
   } expect_t;
@@ -214,6 +216,26 @@ module hornbill_occ_tb;
   longint       last_result_cycle;
   longint       last_progress_cycle;
   int           config_checks;
+
+  // result latency, and what can hold a query up on its way
+  longint       offer_cycle;
+  bit           offer_seen;
+  longint       last_offer;
+  bit           last_offer_valid;
+  longint       last_result_stall;
+  int           wait_for_set;
+  int           wait_for_start;
+  int           config_results_left;
+  longint       front_clear_cycle;
+
+  // The counters start at their declaration because Verilator (5.046, with
+  // --timing) kept the initial block's values for them to the end of the run.
+  int           latency_timed = 0;
+  int           latency_queued = 0;
+  int           latency_on_grid = 0;
+  int           latency_alone = 0;
+  longint       latency_low = 0;
+  longint       latency_high = 0;
 
   // reference vectors
   logic [63:0]  vector_packets [65536];
@@ -263,7 +285,54 @@ module hornbill_occ_tb;
     return entry;
   endfunction
 
+  function automatic int started_sets();
+    return load_set + (load_count > 0 ? 1 : 0);
+  endfunction
+
+  // Packets that wait for a tile set, the geometry queue or an MLP drain hold
+  // up every later packet, so the later queries are not timed until a few
+  // cycles after the cause has cleared.
+  function automatic void note_wait(logic [63:0] packet);
+    int queued;
+    case (packet[63:60])
+      KIND_QUERY, KIND_TILE: begin
+        if (read_set >= closed_sets && read_set > wait_for_set) begin
+          wait_for_set = read_set;
+        end
+      end
+      KIND_GEOMETRY: begin
+        queued = set_geometry.size() - started_sets();
+        if (queued >= 2 && started_sets() + queued - 1 > wait_for_start) begin
+          wait_for_start = started_sets() + queued - 1;
+        end
+      end
+      KIND_WEIGHT, KIND_BIAS, KIND_SHIFT: begin
+        if (expected.size() > config_results_left) begin
+          config_results_left = expected.size();
+        end
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  function automatic void clear_waits();
+    if (wait_for_set >= 0 && closed_sets > wait_for_set) begin
+      wait_for_set = -1;
+      front_clear_cycle = cycle;
+    end
+    if (wait_for_start >= 0 && started_sets() > wait_for_start) begin
+      wait_for_start = -1;
+      front_clear_cycle = cycle;
+    end
+  endfunction
+
+  function automatic bit front_held();
+    return wait_for_set >= 0 || wait_for_start >= 0 || config_results_left > 0 || cycle - front_clear_cycle <= 4;
+  endfunction
+
   function automatic void take_packet(logic [63:0] packet);
+    note_wait(packet);
     case (packet[63:60])
       KIND_QUERY: begin
         expect_t entry;
@@ -271,6 +340,8 @@ module hornbill_occ_tb;
         entry.packet = packet;
         entry.set_index = 32'(read_set);
         entry.accept_cycle = 64'(cycle);
+        entry.held_up = front_held();
+        entry.alone = expected.size() == 0;
         entry.config_state = current_config();
         for (int r = 0; r < SLOT_CYCLES; r++) begin
           entry.rows_known[r] = row_known[r];
@@ -359,6 +430,7 @@ module hornbill_occ_tb;
       first_result_cycle = cycle;
     end
     last_result_cycle = cycle;
+    check_latency(entry);
     if (!entry.done) begin
       fail($sformatf("result %h for tag %h before its tile set %0d closed", data, entry.packet[51:36], entry.set_index));
       return;
@@ -380,6 +452,75 @@ module hornbill_occ_tb;
                        vector_index, entry.result, vector_results[vector_index]));
       end
       vector_index++;
+    end
+  endfunction
+
+  // A query that finds the block empty has its result offered exactly
+  // RESULT_LATENCY cycles after its transfer. Behind another query, while the
+  // MLP still runs the slot grid of that query, the result comes on the grid,
+  // at least one slot after the previous result and no earlier than
+  // RESULT_LATENCY_MIN after the transfer. The exact check applies where
+  // res_ready was high from 64 cycles before the previous result on, and
+  // nothing held the query up in the front end.
+  function automatic void check_latency(expect_t entry);
+    longint accepted;
+    longint latency;
+    longint previous;
+    longint due;
+    longint window;
+    bit     on_grid;
+
+    accepted = longint'(entry.accept_cycle);
+    latency = offer_cycle - accepted;
+    previous = last_offer;
+    if (latency < RESULT_LATENCY_MIN) begin
+      fail($sformatf("tag %h: result offered %0d cycles after the query, under %0d",
+                     entry.packet[51:36], latency, RESULT_LATENCY_MIN));
+    end
+
+    // due cycle
+    on_grid = last_offer_valid && accepted + RESULT_LATENCY <= previous + SLOT_GRID_HOLD;
+    due = accepted + RESULT_LATENCY;
+    if (on_grid) begin
+      due = previous + SLOT_CYCLES;
+      while (due < accepted + RESULT_LATENCY_MIN) begin
+        due += SLOT_CYCLES;
+      end
+    end
+
+    // conditions
+    window = accepted;
+    if (!entry.alone) begin
+      window = (previous < accepted ? previous : accepted) - RESULT_LATENCY;
+    end
+    if (!entry.held_up && last_result_stall < window) begin
+      if (!on_grid) begin
+        latency_alone++;
+      end else if (due == previous + SLOT_CYCLES) begin
+        latency_queued++;
+      end else begin
+        latency_on_grid++;
+      end
+      if (latency_timed == 0 || latency < latency_low) begin
+        latency_low = latency;
+      end
+      if (latency > latency_high) begin
+        latency_high = latency;
+      end
+      latency_timed++;
+      if (offer_cycle != due || latency > RESULT_LATENCY_MAX) begin
+        fail($sformatf("tag %h: result offered %0d cycles after the query, expected %0d%s", entry.packet[51:36], latency,
+                       due - accepted, last_offer_valid ? $sformatf(", previous result %0d cycles before", offer_cycle - previous) : ""));
+      end
+    end
+
+    last_offer = offer_cycle;
+    last_offer_valid = 1'b1;
+    if (config_results_left > 0) begin
+      config_results_left--;
+      if (config_results_left == 0) begin
+        front_clear_cycle = cycle;
+      end
     end
   endfunction
 
@@ -407,6 +548,12 @@ module hornbill_occ_tb;
     pending_row.delete();
     pending_accept.delete();
     pending_clear.delete();
+    offer_seen = 1'b0;
+    last_offer_valid = 1'b0;
+    wait_for_set = -1;
+    wait_for_start = -1;
+    config_results_left = 0;
+    front_clear_cycle = cycle;
   endfunction
 
   // A row write counts as done 16 cycles after every earlier query has left.
@@ -493,7 +640,15 @@ module hornbill_occ_tb;
         if (res_valid === 1'b1) begin
           result_hold = res_data;
         end
+        if (res_ready !== 1'b1) begin
+          last_result_stall = cycle;
+        end
+        if (res_valid === 1'b1 && !offer_seen) begin
+          offer_cycle = cycle;
+          offer_seen = 1'b1;
+        end
         if (res_valid && res_ready) begin
+          offer_seen = 1'b0;
           take_result(res_data);
           last_progress_cycle = cycle;
         end
@@ -509,6 +664,7 @@ module hornbill_occ_tb;
           texel_taken = 1'b1;
           last_progress_cycle = cycle;
         end
+        clear_waits();
         age_writes();
       end
     end
@@ -763,6 +919,52 @@ module hornbill_occ_tb;
     end
     if (texels_during == 0) begin
       fail("no tile set was loaded while queries ran");
+    end
+    if (latency_high != RESULT_LATENCY_MAX) begin
+      fail($sformatf("sustained stream settles at a latency of %0d cycles, not %0d", latency_high, RESULT_LATENCY_MAX));
+    end
+  endtask
+
+  // Queries with random gaps and res_ready high, so that results come alone,
+  // on the slot grid of the one before, and queued behind it
+  task automatic test_latency();
+    localparam int PER_SET = 150;
+    longint start;
+
+    apply_reset(2);
+    set_idle(0, 0, 0);
+    send_config(7, 9, 1'b0);
+    send(geometry_packet(FULL_TILE));
+    send(geometry_packet(NARROW_TILE));
+    stream_set(set_texels(FULL_TILE));
+    stream_set(set_texels(NARROW_TILE));
+    wait_drained();
+    wait_closed(2);
+
+    start = cycle;
+    for (int s = 0; s < 2; s++) begin
+      geometry_t geometry;
+      geometry = s == 0 ? FULL_TILE : NARROW_TILE;
+      for (int q = 0; q < PER_SET; q++) begin
+        case (random_below(4))
+          0: start += 0;
+          1: start += random_range(1, 16);
+          2: start += random_range(17, 48);
+          default: start += random_range(49, 90);
+        endcase
+        send(random_query(geometry), start);
+        if (chance(5)) begin
+          send(unknown_packet());
+        end
+      end
+      if (s == 0) begin
+        send(tile_packet());
+      end
+    end
+    wait_drained();
+    if (latency_alone == 0 || latency_on_grid == 0 || latency_queued == 0) begin
+      fail($sformatf("latency cases not all reached: %0d alone, %0d on the slot grid, %0d queued",
+                     latency_alone, latency_on_grid, latency_queued));
     end
   endtask
 
@@ -1455,6 +1657,8 @@ module hornbill_occ_tb;
   task automatic finish_run();
     $display("%s: %0d results checked, %0d unchecked, %0d texels, %0d cycles",
              test_name, results_checked, results_unchecked, texels_taken, cycle);
+    $display("latency: %0d results timed (%0d alone, %0d on the slot grid, %0d queued), %0d to %0d cycles",
+             latency_timed, latency_alone, latency_on_grid, latency_queued, latency_low, latency_high);
     if (error_count == 0 && results_checked + results_unchecked > 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1488,6 +1692,15 @@ module hornbill_occ_tb;
     texel_set_open = 1'b0;
     packets_blocked = 1'b0;
     config_checks = 0;
+    offer_cycle = 0;
+    offer_seen = 1'b0;
+    last_offer = 0;
+    last_offer_valid = 1'b0;
+    last_result_stall = 0;
+    wait_for_set = -1;
+    wait_for_start = -1;
+    config_results_left = 0;
+    front_clear_cycle = 0;
     qry_valid = 1'b0;
     qry_data = '0;
     tex_valid = 1'b0;
@@ -1529,6 +1742,7 @@ module hornbill_occ_tb;
     $display("test %s seed %0d period %0.3f ns lanes %0d", test_name, seed, period_ns, LANES);
     case (test_name)
       "workload": test_workload();
+      "latency": test_latency();
       "random", "backpressure": test_random();
       "config": test_config();
       "tiles": test_tiles();
