@@ -111,12 +111,27 @@ needs no reset synchronizer for it. The minimum reset is one cycle, and
 the ready and valid outputs are low during the internal reset, with the
 exact edges given in the Reset section of the interface document.
 
+Result latency
+--------------
+
+With ``res_ready`` held high and no WEIGHT, BIAS or SHIFT packet in flight,
+a query's result is offered 63 to 127 cycles after the query's transfer.
+Into an empty block it takes exactly 64 cycles. In a sustained stream,
+where the block holds ``qry_ready`` low between queries, it settles at
+exactly 127 cycles with one result every 16 cycles, so eight queries are in
+flight between the two ports. The exact rule, and what lengthens it, is in
+the Latency section of the interface document. The bench checks every
+result against that rule. While the top holds ``res_ready`` low, results
+wait in the result register, its skid register and the argmax, and then the
+MLP stalls, so no result is dropped.
+
 Test
 ----
 
 Scan is full, in eight chains of 1,049 or 1,050 flops from ``scan_in[k]``
-to ``scan_out[k]``. The scan flops have only an inverting output, so each
-chain inverts at every stage, and the chain order is written by the flow to
+to ``scan_out[k]``, shifted at up to 100 MHz on ``clk`` (the ``shift``
+mode's 10 ns). The scan flops have only an inverting output, so each chain
+inverts at every stage, and the chain order is written by the flow to
 ``build/flow/scan_chains.txt``. In function mode ``scan_en`` must be held at
 0. The clock gates' test enable is ``scan_en``, so every register shifts.
 
@@ -124,5 +139,10 @@ Power
 -----
 
 On the workload run (2,048 queries at one query per 16 cycles, at TT) the
-block draws 62.2 mW, of which 35.9 mW are the macros' fixed figures. This
-is an estimate for the same reason as the drop.
+block draws 62.2 mW, of which 35.9 mW are the SRAM macros: their Liberty
+power and the fixed 2.0 mW a tile bank and 2.5 mW for the weight memory.
+The figure is an estimate for the same reason as the drop. The split by
+unit and the clock gates' duty are in the power record (``runs/power.rst``).
+The workload's activity has no cell delays, and a timed run of the routed
+netlist showed the lanes' and accumulators' nets toggling about 1.5 times
+as often with delays, roughly 1.3 mW more.

@@ -11,21 +11,21 @@ inside the clock (``make synth``, netlist of the texel loader in commit
 Cells by unit
 -------------
 
-=========  ======  ======  ========  =======
+=========  ======  ======  ========  ========
 Unit       Cells   Flops   Plan      Area um2
-=========  ======  ======  ========  =======
-u_pkt_rx    1,058     437     2,000    191.2
-u_tex_rx    1,203     357     1,000    190.9
-u_buf0        300      84       750  5,548.5
-u_buf1        294      84       750  5,547.9
-u_gather   11,006   3,120     7,000  1,689.8
-u_blend     8,168     853     7,000  1,086.9
-u_mlp      17,359   3,148    16,000  4,046.5
-u_argmax    2,180     206     1,500    261.9
-u_res_tx      276     106       300     50.9
+=========  ======  ======  ========  ========
+u_pkt_rx    1,058     437     2,000     191.2
+u_tex_rx    1,203     357     1,000     190.9
+u_buf0        300      84       750   5,548.5
+u_buf1        294      84       750   5,547.9
+u_gather   11,006   3,120     7,000   1,689.8
+u_blend     8,168     853     7,000   1,086.9
+u_mlp      17,359   3,148    16,000   4,046.5
+u_argmax    2,180     206     1,500     261.9
+u_res_tx      276     106       300      50.9
 top         1,525       3                81.9
-total      43,369   8,398    37,000 18,696.4
-=========  ======  ======  ========  =======
+total      43,369   8,398    37,000  18,696.4
+=========  ======  ======  ========  ========
 
 The buffers' area is their SRAM macros. Synthesis gives 17% more cells than
 the plan, mostly in the gather, whose 16 captured 128-bit words take about
