@@ -172,6 +172,7 @@ scan_check:
 # lines and the checks' output are kept beside the sign-off folder.
 .PHONY: signoff project_checks handoff
 signoff: final views
+	@mkdir -p $(SIGNOFF_OUT)
 	@cd $(ROOT) && status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/hornbill_occ > $(SIGNOFF_OUT)/hornbill_occ.txt 2>&1 || status=1; \
 	cat $(SIGNOFF_OUT)/hornbill_occ.txt; \
