@@ -4,7 +4,8 @@ Hornbill-OCC integration notes
 Hornbill-OCC is delivered as one hard macro for the NPU top. This note lists
 what the top needs to place it, connect it and time it. The behaviour at the
 ports is in the interface document (Hornbill-OCC interface), and the figures
-below come from the routed layout of run ``signoff_pass`` in ``runs/``.
+below come from the routed layout of release 1.0 (run ``release_1.0`` in
+``runs/``).
 
 Views
 -----

@@ -7,4 +7,6 @@ chain_3,2026-12-22,6_final,27.0,0,11.9,0,0,20263,SRAM clock buffer held to 45 ps
 chain_4,2026-12-22,6_final,21.6,0,11.8,0,0,20266,buffers on every port and distinct scan_en buffer names; layout and timing sign-off passed (SS setup +30.7 ps and FF hold +11.3 ps there); see chain_4.rst
 scan_out_fix,2026-12-23,6_final,34.1,0,13.0,0,0,20292,scan outputs' old cone removed; structure allowances; see scan_out_drivers.rst
 signoff_pass,2026-12-23,signoff,40.1,0,12.7,0,0,20292,whole sign-off PASS in both modes at SS TT FF; IR 1.93%; see signoff_first_pass.rst
-release,2026-12-23,signoff,40.1,0,12.7,0,0,20292,make signoff from a clean checkout of 8cf6c0b: SIGNOFF PASS and own checks pass; see release.rst
+clean_checkout,2026-12-23,signoff,40.1,0,12.7,0,0,20292,make signoff from a clean checkout of 8cf6c0b: SIGNOFF PASS and own checks pass; see signoff_clean_checkout.rst
+closure,2026-12-23,signoff,40.1,0,12.7,0,0,20292,whole sign-off of 965468b in the working folder under the outline goal with committed views: SIGNOFF PASS (30 passed; rebuilt 7 of 7; goals 5 of 5)
+release_1.0,2026-12-23,signoff,40.1,0,12.7,0,0,20292,make signoff from a clean checkout of 937bf4f: SIGNOFF PASS and own checks pass; release bars pass; hand-off package; see release.rst
