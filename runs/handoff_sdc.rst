@@ -2,10 +2,10 @@ Self-contained hand-off constraints
 ===================================
 
 The SDC that ``make views`` used to copy into the views sourced the
-sign-off command's helper from its installation and the project's common
-file, and counted every port budget from the register nearest the mean
-clock arrival (``-reference_pin``, found by the helper at read time). The
-NPU top can read neither.
+sign-off command's SDC procedures from its installation and the project's
+common file, and counted every port budget from the register nearest the
+mean clock arrival (``-reference_pin``, found by those procedures at read
+time). The NPU top can read neither.
 
 We now write the constraints out from the routed layout. A timer session
 (OpenSTA, ``scripts/port_timing.tcl``) reads the kit's Liberty of one
