@@ -4,6 +4,11 @@ set out_dir [lindex $argv 0]
 set sources [lrange $argv 1 end]
 set_thread_count 4
 
+# The configuration's settings: flow/settings.tcl, which reads a speed
+# grade's own file after it. Only synth_margin and synth_leak_price are
+# used here.
+source $::env(FLOW_ROOT)/flow/settings.tcl
+
 # standard cells of all three thresholds, then the macros
 read_liberty {*}$::env(LIB_FILES)
 
@@ -11,11 +16,9 @@ read_liberty {*}$::env(LIB_FILES)
 # DFFHQx4, the asynchronous-reset flops and the latches have none.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF*}
 
-# Leakier twins count as larger, which keeps cells off SLVT where a path has
-# room. At 0.15 the SLVT share fell from 9% to 3%, but the clock estimate
-# went 4 ps short, so the price stays at its usual 0.04 until layout shows
-# the share rising toward the cap.
-set_layout_estimate -figures {leak_price 0.04}
+# Leakier twins count as larger (synth_leak_price), which keeps cells off
+# SLVT where a path has room.
+set_layout_estimate -figures [list leak_price $synth_leak_price]
 
 # Every RTL register keeps its own flop and value, so the netlist can be
 # compared register by register and scan covers what the RTL names.
@@ -38,10 +41,9 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*_ASAP7_75t_*"]
 # installation, which lies outside their own folder.
 read_sdc -read_dir $::env(SDC_SOURCE_DIR) $::env(SDC_FILE)
 
-# Synthesis aims 120 ps inside the clock. Built to the full period it spends
-# the slack on area, and the multipliers then end 50 to 100 ps short once
-# placement, scan flops and the clock tree add their share.
-set_clock_uncertainty -setup [expr {27 + 120}] [all_clocks]
+# Synthesis aims synth_margin inside the clock, on top of the 27 ps of
+# setup uncertainty.
+set_clock_uncertainty -setup [expr {27 + $synth_margin}] [all_clocks]
 
 synthesize -stages $out_dir/stages
 

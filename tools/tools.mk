@@ -4,7 +4,9 @@
 #   SLOW_LIBS, FAST_LIBS   ASAP7 Liberty at SS and FF, LVT, RVT and SLVT
 #   MACRO_LIBS             Liberty of the two SRAM macros (typical view only)
 #   RTL_SOURCES            the package first, then every other rtl/*.sv
-#   SYNTH_NETLIST          build/synth/hornbill_occ.v
+#   BUILD                  the configuration's build folder (default build/)
+#   SYNTH_SDC              the configuration's function-mode SDC
+#   SYNTH_NETLIST          $(BUILD)/synth/hornbill_occ.v
 #   PNR, PNR_RUN           the router with OpenROAD's command line; append a script
 #   SIM                    four-state simulation: $(SIM) -f FILES.f --top tb --seed N
 #   SIM_VERILATE           the simulator's Verilator front end
@@ -12,10 +14,11 @@
 #   EQUIV_NETLIST          netlist that equiv proves; set it to the flow's last one
 #
 # Targets:
-#   $(SYNTH_NETLIST), synth   synthesis with reports in build/synth/reports
-#   equiv                     proves EQUIV_NETLIST against the RTL, in build/equiv
+#   $(SYNTH_NETLIST), synth   synthesis with reports in $(BUILD)/synth/reports
+#   equiv                     proves EQUIV_NETLIST against the RTL, in $(BUILD)/equiv
 
 TOOLS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+TOOLS_BUILD := $(or $(BUILD),$(TOOLS_ROOT)/build)
 tools_default_goal := $(.DEFAULT_GOAL)
 TOOL_THREADS := 4
 FLOW_HOME ?= /opt/orfs/flow
@@ -43,18 +46,22 @@ SIM_TIMED = poppy sim --threads $(TOOL_THREADS) --timescale 1ps/1ps -sdf max:hor
 SIM_UNTIMED := poppy sim --threads $(TOOL_THREADS) --timescale 1ps/1ps -nospecify
 
 # synthesis
-SYNTH_DIR := $(TOOLS_ROOT)/build/synth
+SYNTH_DIR := $(TOOLS_BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/hornbill_occ.v
-SYNTH_SDC := $(TOOLS_ROOT)/constraints/hornbill_occ_func.sdc
+SYNTH_SDC ?= $(TOOLS_ROOT)/constraints/hornbill_occ_func.sdc
+# The flow settings hold the synthesis margin and leakage price; a speed
+# grade's file follows them. Both count among the inputs.
+SYNTH_SETTINGS := $(TOOLS_ROOT)/flow/settings.tcl $(FLOW_GRADE_SETTINGS)
 
 .PHONY: synth equiv
 synth: $(SYNTH_NETLIST)
 
 # Synthesis reruns only when the content of its inputs changes: the stamp
 # beside the synthesis folder is rewritten only when their hashes differ.
-SYNTH_INPUTS := $(RTL_SOURCES) $(wildcard $(TOOLS_ROOT)/constraints/*.sdc) $(TOOLS_ROOT)/tools/synth.tcl \
-  $(TOOLS_ROOT)/tools/tools.mk $(TOOLS_ROOT)/scripts/cell_count.py $(TOOLS_ROOT)/scripts/vt_share.py
-SYNTH_STAMP := $(TOOLS_ROOT)/build/synth.inputs.sha
+SYNTH_INPUTS := $(RTL_SOURCES) $(sort $(wildcard $(TOOLS_ROOT)/constraints/*.sdc $(dir $(SYNTH_SDC))*.sdc)) \
+  $(TOOLS_ROOT)/tools/synth.tcl $(TOOLS_ROOT)/tools/tools.mk $(TOOLS_ROOT)/scripts/cell_count.py \
+  $(TOOLS_ROOT)/scripts/vt_share.py $(SYNTH_SETTINGS)
+SYNTH_STAMP := $(TOOLS_BUILD)/synth.inputs.sha
 
 .PHONY: synth_inputs_changed
 $(SYNTH_STAMP): synth_inputs_changed
@@ -68,6 +75,7 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP)
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	LIB_FILES='$(SLOW_LIBS) $(MACRO_LIBS)' SDC_FILE=$(SYNTH_SDC) SDC_SOURCE_DIR=/opt/signoff \
+	  DESIGN_DIR=$(TOOLS_ROOT)/constraints FLOW_ROOT=$(TOOLS_ROOT) FLOW_GRADE_SETTINGS='$(FLOW_GRADE_SETTINGS)' \
 	  gatesyn --run-record $(SYNTH_DIR)/synth.run.json $(TOOLS_ROOT)/tools/synth.tcl $(SYNTH_DIR) $(RTL_SOURCES) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	grep 'FLOW-040' $(SYNTH_DIR)/synth.log
@@ -79,7 +87,7 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP)
 
 # equivalence
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
-EQUIV_DIR := $(TOOLS_ROOT)/build/equiv
+EQUIV_DIR := $(TOOLS_BUILD)/equiv
 EQUIV_BUDGET_S := 1800
 
 # The checker refuses paths through symbolic links, and build/ is one, so
@@ -104,10 +112,10 @@ RESET_CHECK_SOURCES := $(RTL_SOURCES) $(addprefix $(TOOLS_ROOT)/tb/,models/kit_c
 
 .PHONY: reset_check
 reset_check:
-	mkdir -p $(TOOLS_ROOT)/build/reset_check
+	mkdir -p $(TOOLS_BUILD)/reset_check
 	cd $(TOOLS_ROOT) && poppy sim $(RESET_CHECK_SOURCES) --top hornbill_occ_reset_tb --threads 1 \
-	  > build/reset_check/run.log 2>&1; status=$$?; tail -n 3 build/reset_check/run.log; \
-	  grep -q 'RESET CHECK PASS' build/reset_check/run.log || status=1; exit $$status
+	  > $(TOOLS_BUILD)/reset_check/run.log 2>&1; status=$$?; tail -n 3 $(TOOLS_BUILD)/reset_check/run.log; \
+	  grep -q 'RESET CHECK PASS' $(TOOLS_BUILD)/reset_check/run.log || status=1; exit $$status
 
 # The including Makefile keeps its own default goal.
 .DEFAULT_GOAL := $(tools_default_goal)
