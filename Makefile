@@ -1,12 +1,37 @@
 # Hornbill-OCC build
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# Configuration
+#
+# Without GRADE the build is the 1.125 GHz design, signoff/hornbill_occ.toml.
+# GRADE=1250 builds the 1.25 GHz speed grade, signoff/hornbill_occ_1250.toml:
+# the same RTL, testbench and scripts with its own constraints (in
+# constraints/1250), its own flow settings (flow/settings_1250.tcl, read
+# after flow/settings.tcl) and its own build folder (build/1250).
+GRADE :=
+ifeq ($(GRADE),)
+CONFIG := hornbill_occ
 BUILD := $(ROOT)/build
+CONSTRAINTS_DIR := $(ROOT)/constraints
+GRADE_SETTINGS :=
+else
+CONFIG := hornbill_occ_$(GRADE)
+BUILD := $(ROOT)/build/$(GRADE)
+CONSTRAINTS_DIR := $(ROOT)/constraints/$(GRADE)
+GRADE_SETTINGS := $(ROOT)/flow/settings_$(GRADE).tcl
+endif
+export FLOW_GRADE_SETTINGS := $(GRADE_SETTINGS)
 export FLOW_ROOT := $(ROOT)
-export FLOW_DIR ?= $(BUILD)/flow
 export FLOW_HOME ?= /opt/orfs/flow
-export NETLIST ?= $(BUILD)/synth/hornbill_occ.v
-export FLOW_SDC ?= $(ROOT)/constraints/hornbill_occ_flow.sdc
+# These follow the configuration, not the environment; a command-line value
+# still wins.
+export FLOW_DIR := $(BUILD)/flow
+export NETLIST := $(BUILD)/synth/hornbill_occ.v
+export FLOW_SDC := $(CONSTRAINTS_DIR)/$(CONFIG)_flow.sdc
+SYNTH_SDC := $(CONSTRAINTS_DIR)/$(CONFIG)_func.sdc
+# the function-mode period in ps, as the configuration's mode SDC sets it
+FUNC_PERIOD_PS := $(shell sed -n 's/^set clock_period \([0-9]*\)$$/\1/p' $(SYNTH_SDC))
 
 -include $(ROOT)/tools/tools.mk
 
@@ -18,10 +43,13 @@ PNR_RUN ?= $(error PNR_RUN is not set, tools/tools.mk gives it)
 all: place
 
 # Continuous integration
-SIGNOFF_CONFIG := $(ROOT)/signoff/hornbill_occ.toml
+SIGNOFF_CONFIG := $(ROOT)/signoff/$(CONFIG).toml
 SIGNOFF_OUT := $(BUILD)/signoff
 
+# The speed grade's part: its flow through detailed placement, the
+# equivalence of its placed netlist and its early sign-off.
 ci: model_tests signoff_function place equiv_placed signoff_early check_floorplan check_floorplan_cases
+	$(MAKE) -f $(ROOT)/Makefile GRADE=1250 place equiv_placed signoff_early
 
 model_tests:
 	cd $(ROOT) && PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider tests/test_model.py
@@ -37,9 +65,9 @@ signoff_early: $(FLOW_DIR)/5_detail_place.stamp
 equiv_placed: $(FLOW_DIR)/5_detail_place.stamp
 	$(MAKE) -f $(ROOT)/Makefile equiv EQUIV_NETLIST=$(FLOW_DIR)/5_detail_place.v
 
-FLOW_COMMON := $(ROOT)/flow/settings.tcl $(ROOT)/flow/checks.tcl $(ROOT)/flow/libraries.tcl
-# the flow SDC and the files it sources beside it
-FLOW_CONSTRAINTS := $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc))
+FLOW_COMMON := $(ROOT)/flow/settings.tcl $(ROOT)/flow/checks.tcl $(ROOT)/flow/libraries.tcl $(GRADE_SETTINGS)
+# the flow SDC, the files beside it and the common file that it sources
+FLOW_CONSTRAINTS := $(sort $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc) $(ROOT)/constraints/hornbill_occ_common.sdc)
 
 # Physical flow stages
 #
@@ -166,36 +194,61 @@ scan_check:
 
 # Full sign-off
 #
-# Rebuilds what changed up to the GDS, runs the whole sign-off, then the
-# project's own checks, and packs the hand-off. Every part runs even when an
-# earlier one fails, and the target fails if any of them did. The verdict
-# lines and the checks' output are kept beside the sign-off folder.
-.PHONY: signoff project_checks handoff
-signoff: final views
+# make signoff rebuilds both configurations, the 1.125 GHz design and the
+# 1.25 GHz grade, one after the other. For each, signoff_config rebuilds
+# what changed up to the GDS and the views, runs the whole sign-off, the
+# project's own checks, the power split and the release bars, and packs
+# the hand-off. Every part runs even when an earlier one fails, and the
+# target fails if any of them did. The verdict lines and the checks' output
+# are kept beside the sign-off folder. Only one whole sign-off runs at a
+# time.
+.PHONY: signoff signoff_config project_checks release_bars handoff
+signoff:
+	@status=0; \
+	$(MAKE) -f $(ROOT)/Makefile GRADE= signoff_config || status=1; \
+	$(MAKE) -f $(ROOT)/Makefile GRADE=1250 signoff_config || status=1; \
+	echo "both configurations: exit $$status"; exit $$status
+
+signoff_config: final views
 	@mkdir -p $(SIGNOFF_OUT)
 	@cd $(ROOT) && status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/hornbill_occ > $(SIGNOFF_OUT)/hornbill_occ.txt 2>&1 || status=1; \
-	cat $(SIGNOFF_OUT)/hornbill_occ.txt; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(CONFIG) > $(SIGNOFF_OUT)/$(CONFIG).txt 2>&1 || status=1; \
+	cat $(SIGNOFF_OUT)/$(CONFIG).txt; \
 	$(MAKE) -f $(ROOT)/Makefile project_checks > $(SIGNOFF_OUT)/project_checks.txt 2>&1 || status=1; \
 	cat $(SIGNOFF_OUT)/project_checks.txt; \
 	$(MAKE) -s -f $(ROOT)/Makefile power_by_unit > $(SIGNOFF_OUT)/power_by_unit.txt 2>&1 || status=1; \
 	cat $(SIGNOFF_OUT)/power_by_unit.txt; \
+	$(MAKE) -f $(ROOT)/Makefile release_bars || status=1; \
 	$(MAKE) -f $(ROOT)/Makefile handoff || status=1; \
-	echo "project checks and sign-off: exit $$status"; exit $$status
+	echo "$(CONFIG): project checks and sign-off: exit $$status"; exit $$status
 
+# The release bars: nothing may be open.
+release_bars:
+	@mkdir -p $(SIGNOFF_OUT)
+	@cd $(ROOT) && status=0; \
+	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/$(CONFIG)_release \
+	  > $(SIGNOFF_OUT)/$(CONFIG)_release.txt 2>&1 || status=1; \
+	tail -n 3 $(SIGNOFF_OUT)/$(CONFIG)_release.txt; exit $$status
+
+# Scan shift through every chain, the four-state reset check, the SLVT
+# share of the final netlist, the floorplan, and the clock skew and
+# insertion delay of the final layout
 project_checks:
 	@status=0; \
 	$(MAKE) -f $(ROOT)/Makefile scan_check || status=1; \
 	$(MAKE) -f $(ROOT)/Makefile reset_check || status=1; \
 	python3 $(ROOT)/scripts/vt_share.py $(FLOW_DIR)/6_final.v || status=1; \
 	$(MAKE) -f $(ROOT)/Makefile check_floorplan || status=1; \
-	echo "project checks: exit $$status"; exit $$status
+	$(MAKE) -f $(ROOT)/Makefile clock_reports || status=1; \
+	grep -h FIGURE $(FLOW_DIR)/reports/6_final_clock.rpt || status=1; \
+	echo "$(CONFIG): project checks: exit $$status"; exit $$status
 
 # Power by unit from the sign-off run's per-instance power, and the clock
 # gates' enable duty from its activity
 .PHONY: power_by_unit glitch
 power_by_unit:
-	python3 $(ROOT)/scripts/power_by_unit.py --run $(SIGNOFF_OUT)/hornbill_occ --netlist $(FLOW_DIR)/6_final.v
+	python3 $(ROOT)/scripts/power_by_unit.py --run $(SIGNOFF_OUT)/$(CONFIG) --config $(SIGNOFF_CONFIG) \
+	  --netlist $(FLOW_DIR)/6_final.v
 
 # Lane glitch activity: the routed netlist on the reference vectors with
 # its TT delays and without, and the toggles of the lanes and accumulators
@@ -219,8 +272,8 @@ glitch: $(FLOW_DIR)/6_final.stamp
 
 # Hand-off package: views, constraints by mode and corner, integration notes
 # and the sign-off record, with a checksum list.
-RELEASE := 1.0
-HANDOFF_DIR := $(BUILD)/handoff/hornbill_occ_$(RELEASE)
+RELEASE := 1.1
+HANDOFF_DIR := $(BUILD)/handoff/$(CONFIG)_$(RELEASE)
 handoff:
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/views $(HANDOFF_DIR)/constraints $(HANDOFF_DIR)/signoff
@@ -228,8 +281,9 @@ handoff:
 	  hornbill_occ.v hornbill_occ.spef) $(HANDOFF_DIR)/views/
 	cp $(addprefix $(VIEWS_DIR)/,$(HANDOFF_SDCS)) $(HANDOFF_DIR)/constraints/
 	cp $(ROOT)/doc/integration.rst $(ROOT)/doc/interface.rst $(HANDOFF_DIR)/
-	cp $(SIGNOFF_OUT)/hornbill_occ/report.json $(SIGNOFF_OUT)/hornbill_occ.txt $(SIGNOFF_OUT)/project_checks.txt \
-	  $(SIGNOFF_OUT)/power_by_unit.txt $(ROOT)/runs/signoff.csv $(ROOT)/runs/release.rst $(ROOT)/runs/power.rst \
+	cp $(SIGNOFF_OUT)/$(CONFIG)/report.json $(SIGNOFF_OUT)/$(CONFIG).txt $(SIGNOFF_OUT)/$(CONFIG)_release.txt \
+	  $(SIGNOFF_OUT)/project_checks.txt $(SIGNOFF_OUT)/power_by_unit.txt \
+	  $(ROOT)/runs/signoff.csv $(ROOT)/runs/release.rst $(ROOT)/runs/power.rst \
 	  $(HANDOFF_DIR)/signoff/
 	cd $(HANDOFF_DIR) && git -C $(ROOT) describe --always --dirty --abbrev=12 > COMMIT && \
 	  find . -type f ! -name SHA256SUMS | LC_ALL=C sort | xargs sha256sum > SHA256SUMS
@@ -257,9 +311,9 @@ port_timing = TREE_BUILT=$(4) VIEW_CORNER=$(2) VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$
   || { grep -E "^Error" $(basename $(3)).log | tail -3; exit 1; }
 
 # Committed copies, compared with each build by sign-off
-COMMITTED_VIEWS := $(ROOT)/tools/views
-HANDOFF_SDC_DIR := $(ROOT)/constraints/handoff
-HANDOFF_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),hornbill_occ_$(mode)_$(call view_tag,$(corner)).sdc))
+COMMITTED_VIEWS := $(ROOT)/tools/views$(if $(GRADE),/$(GRADE))
+HANDOFF_SDC_DIR := $(ROOT)/constraints/handoff$(if $(GRADE),/$(GRADE))
+HANDOFF_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(CONFIG)_$(mode)_$(call view_tag,$(corner)).sdc))
 
 .PHONY: views handoff_sdc check_views check_handoff_sdc check_views_cases update_views
 views: $(FLOW_DIR)/6_final.stamp $(FLOW_DIR)/6_final.gds.stamp
@@ -267,7 +321,7 @@ views: $(FLOW_DIR)/6_final.stamp $(FLOW_DIR)/6_final.gds.stamp
 	mkdir -p $(VIEWS_DIR)/logs
 	@for corner in $(VIEW_CORNERS); do \
 	  echo "views, $$corner: log in $(VIEWS_DIR)/logs/views_$$corner.log"; \
-	  VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) $(ROOT)/flow/views.tcl \
+	  VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) VIEW_CLOCK_PERIOD=$(FUNC_PERIOD_PS) $(PNR_RUN) $(ROOT)/flow/views.tcl \
 	    > $(VIEWS_DIR)/logs/views_$$corner.log 2>&1 \
 	    || { grep -E "FLOW-ERROR|ERROR|Error" $(VIEWS_DIR)/logs/views_$$corner.log | tail -5; exit 1; }; \
 	  grep '^Views' $(VIEWS_DIR)/logs/views_$$corner.log; \
@@ -284,15 +338,16 @@ handoff_sdc:
 	mkdir -p $(PORTS_DIR)
 	@pids=""; \
 	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
-	  ( $(call port_timing,$(ROOT)/constraints/hornbill_occ_$$mode.sdc,$$corner,$(PORTS_DIR)/signoff_$${mode}_$$corner.txt,1) ) & \
+	  ( $(call port_timing,$(CONSTRAINTS_DIR)/$(CONFIG)_$$mode.sdc,$$corner,$(PORTS_DIR)/signoff_$${mode}_$$corner.txt,1) ) & \
 	  pids="$$pids $$!"; \
 	done; done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
 	  tag=$$( [ $$corner = slow ] && echo ss || echo ff ); \
 	  python3 $(ROOT)/scripts/write_handoff_sdc.py --mode $$mode --report $(PORTS_DIR)/signoff_$${mode}_$$corner.txt \
-	    --out $(VIEWS_DIR)/hornbill_occ_$${mode}_$$tag.sdc || exit 1; \
-	  echo "hand-off SDC: $(VIEWS_DIR)/hornbill_occ_$${mode}_$$tag.sdc"; \
+	    $$( [ $$mode = func ] && echo --period $(FUNC_PERIOD_PS) ) \
+	    --out $(VIEWS_DIR)/$(CONFIG)_$${mode}_$$tag.sdc || exit 1; \
+	  echo "hand-off SDC: $(VIEWS_DIR)/$(CONFIG)_$${mode}_$$tag.sdc"; \
 	done; done
 
 check_views: check_handoff_sdc
@@ -302,13 +357,13 @@ check_handoff_sdc:
 	@pids=""; \
 	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
 	  tag=$$( [ $$corner = slow ] && echo ss || echo ff ); \
-	  ( $(call port_timing,$(VIEWS_DIR)/hornbill_occ_$${mode}_$$tag.sdc,$$corner,$(PORTS_DIR)/handoff_$${mode}_$$corner.txt,0) ) & \
+	  ( $(call port_timing,$(VIEWS_DIR)/$(CONFIG)_$${mode}_$$tag.sdc,$$corner,$(PORTS_DIR)/handoff_$${mode}_$$corner.txt,0) ) & \
 	  pids="$$pids $$!"; \
 	done; done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
 	  tag=$$( [ $$corner = slow ] && echo ss || echo ff ); \
-	  python3 $(ROOT)/scripts/check_handoff_sdc.py --sdc $(VIEWS_DIR)/hornbill_occ_$${mode}_$$tag.sdc \
+	  python3 $(ROOT)/scripts/check_handoff_sdc.py --sdc $(VIEWS_DIR)/$(CONFIG)_$${mode}_$$tag.sdc \
 	    --signoff $(PORTS_DIR)/signoff_$${mode}_$$corner.txt --handoff $(PORTS_DIR)/handoff_$${mode}_$$corner.txt \
 	    || status=1; \
 	done; done; exit $$status
@@ -322,7 +377,7 @@ check_views_cases:
 	  > $(BUILD)/views_scratch/pin_removed.lef
 	! grep -q 'PIN res_valid$$' $(BUILD)/views_scratch/pin_removed.lef
 	! $(CHECK_VIEWS) --lef $(BUILD)/views_scratch/pin_removed.lef
-	grep -v 'tex_ready' $(VIEWS_DIR)/hornbill_occ_func_ss.sdc > $(BUILD)/views_scratch/budget_removed.sdc
+	grep -v 'tex_ready' $(VIEWS_DIR)/$(CONFIG)_func_ss.sdc > $(BUILD)/views_scratch/budget_removed.sdc
 	$(call port_timing,$(BUILD)/views_scratch/budget_removed.sdc,slow,$(BUILD)/views_scratch/budget_removed.txt,0)
 	! python3 $(ROOT)/scripts/check_handoff_sdc.py --sdc $(BUILD)/views_scratch/budget_removed.sdc \
 	  --signoff $(PORTS_DIR)/signoff_func_slow.txt --handoff $(BUILD)/views_scratch/budget_removed.txt

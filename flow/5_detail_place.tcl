@@ -15,6 +15,7 @@ check_constraints
 # drive are one cell whatever the placer put behind it.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+repair_options
 repair_design
 puts "Before setup repair"
 report_worst_slack -max

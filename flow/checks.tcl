@@ -123,3 +123,20 @@ proc save_stage {name} {
   write_db $directory/$name.odb
   write_def $directory/$name.def
 }
+
+# Repair settings of the settings file; empty ones keep the router's
+# defaults. set_opt_config stores them in the design, so each stage that
+# repairs states them again.
+proc repair_options {} {
+  set options {}
+  if {$::repair_area_per_period ne ""} {
+    lappend options -area_per_period $::repair_area_per_period
+  }
+  if {$::repair_close_reachable ne ""} {
+    lappend options -close_reachable $::repair_close_reachable
+  }
+  if {[llength $options]} {
+    puts "Repair options: $options"
+    set_opt_config {*}$options
+  }
+}

@@ -80,16 +80,15 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L \
 # closest to the aim.
 #
 # The aim is 30 ps ahead of the mean register arrival at the slow corner,
-# on purpose. Every SRAM input asks 50 ps of hold at every corner, and the
-# lead saves hold buffers there, while the address and write paths into
-# the SRAMs have well over 30 ps to spare.
-set sram_clock_lead 30
+# on purpose (sram_clock_lead in the settings). Every SRAM input asks 50 ps
+# of hold at every corner, and the lead saves hold buffers there, while the
+# address and write paths into the SRAMs have well over 30 ps to spare.
 
 # A small buffer lands closest to the aim on some nets, but drives the pin's
 # 25 fF at well over the leaves' slew. Sizes whose slew at the pin passes
 # this bound at the slow corner are taken only when no other size is left,
-# to keep room under sign-off's 60 ps at the typical corner.
-set sram_clock_slew 45
+# to keep room under sign-off's 60 ps at the typical corner
+# (sram_clock_slew in the settings).
 
 proc is_buffer {inst} {
   set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
@@ -240,7 +239,7 @@ foreach entry $sram_clocks {
 # higher up sees its clock earlier, so a net is taken only while the paths
 # into the gate's enables keep the setup margin, or, where they missed it
 # already, get no worse. The port net itself is never taken.
-set setup_margin 10
+set setup_margin $cts_setup_margin
 proc enable_slack {gate_name} {
   set worst ""
   foreach pin [get_pins $gate_name/*] {
@@ -312,7 +311,8 @@ report_clock_latency -clocks core_clk -scenes fast
 #
 # Hold is repaired at both corners with a margin, because the SRAM inputs
 # ask about 50 ps of hold and the estimate before routing runs short.
-set hold_margin 15
+set hold_margin $cts_hold_margin
+repair_options
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -26,8 +26,8 @@ read_sdc_strict $::env(FLOW_SDC)
 
 # Hold counts as failing below 5 ps. That leaves room for the difference
 # between this extraction and sign-off's, and between the flow SDC and the
-# two mode SDCs that sign-off reads.
-set hold_floor 5
+# two mode SDCs that sign-off reads (eco_hold_floor in the settings).
+set hold_floor $eco_hold_floor
 set failing 0
 foreach scene {slow fast} {
   set setup [worst_slack -max -scene $scene]
@@ -75,6 +75,7 @@ foreach net [$block getNets] {
 # extracted now.
 report_checks -path_delay max -scenes slow -group_path_count 10 > $reports/6_3_eco_before_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 > $reports/6_3_eco_before_hold.rpt
+repair_options
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin [expr {$hold_floor + 3}]

@@ -21,17 +21,18 @@ file mkdir $reports
 # only the supply straps. The rail stacks under every M9 strap already take
 # their tracks out of the capacity, so a 0.25 reserve on top of them showed
 # a dozen edges one track over along the straps while the detailed router
-# found room everywhere. We keep 0.20 in reserve.
+# found room everywhere. We keep 0.20 in reserve (route_layer_adjustment).
 set_routing_layers -signal M2-$signal_layer_top -clock M4-$signal_layer_top
-set_global_routing_layer_adjustment M2-$signal_layer_top 0.20
+set_global_routing_layer_adjustment M2-$signal_layer_top $route_layer_adjustment
 global_route -verbose -congestion_report_file $reports/6_2_route_congestion.rpt
 estimate_parasitics -global_routing
 
 # Repair on global routes
-set hold_margin 10
+set hold_margin $route_hold_margin
+repair_options
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

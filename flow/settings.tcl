@@ -1,5 +1,17 @@
 # Physical flow settings, by stage
 
+# Synthesis
+#
+# The clock is aimed synth_margin ps inside the period. Built to the full
+# period, synthesis spends the slack on area, and the multipliers then end
+# 50 to 100 ps short once placement, scan flops and the clock tree add their
+# share. Leakier threshold twins count as synth_leak_price larger, which
+# keeps cells off SLVT where a path has room. At 0.15 the SLVT share fell
+# from 9% to 3%, but the clock estimate went 4 ps short, so the price stays
+# at its usual 0.04 until layout shows the share rising toward the cap.
+set synth_margin 120
+set synth_leak_price 0.04
+
 # Platform
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set site_name asap7sc7p5t
@@ -48,7 +60,39 @@ set stack_cut_pitch 0.114
 set scan_chain_count 8
 set scan_en_fanout 24
 set scan_en_buffer BUFx4_ASAP7_75t_R
+# Flavour (L or R) for SLVT flops whose output reaches an SRAM input through
+# logic alone; an empty value keeps the flavours that synthesis chose.
+set sram_launch_flavour ""
 
 # Placement
 set place_density 0.60
 set placement_setup_repair 1
+# Timing repair, in ps
+#
+# Price of speed in area for the repairs (set_opt_config -area_per_period)
+# and whether setup repair goes on to close the ends within reach when the
+# worst one stays missed (-close_reachable). Empty values keep the router's
+# defaults.
+set repair_area_per_period ""
+set repair_close_reachable ""
+
+# Clock tree: the SRAM clocks' lead on the mean register arrival and the
+# slew bound for their buffers, then the margins of the repair after it
+set sram_clock_lead 30
+set sram_clock_slew 45
+set cts_setup_margin 10
+set cts_hold_margin 15
+
+# Global routes: reserve on the signal layers and repair margins
+set route_layer_adjustment 0.20
+set route_setup_margin 5
+set route_hold_margin 10
+
+# ECO on the routed design: hold below this floor counts as failing
+set eco_hold_floor 5
+
+# A speed grade sets what differs in a file of its own, which the build
+# names in FLOW_GRADE_SETTINGS and which is read last.
+if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
+  source $::env(FLOW_GRADE_SETTINGS)
+}

@@ -1,6 +1,8 @@
 # Constraints for the timing views
 
-set clock_period 889
+# The build passes the function-mode period of the configuration's own mode
+# SDC in VIEW_CLOCK_PERIOD.
+set clock_period $::env(VIEW_CLOCK_PERIOD)
 
 # The timing model can count the clock port's driving cell into every arc, so
 # the common file's set_driving_cell is skipped here. scan_en has no case

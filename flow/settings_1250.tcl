@@ -1,0 +1,20 @@
+# Settings of the 1.25 GHz speed grade, by stage
+#
+# flow/settings.tcl is read first and this file after it, so only what
+# differs from the 1.125 GHz design stands here. The floorplan, pins, macro
+# places, grid and scan chains are those of the 1.125 GHz design.
+
+# Synthesis: the same margin inside the 800 ps clock and the same price on
+# leaky twins.
+
+# Scan: SLVT flops launch earlier and need more hold time, and the SRAM
+# inputs ask 55 ps of hold with little setup to spare, so the launch flops
+# of the SRAM address, data and enable paths are LVT (design review DR-11).
+set sram_launch_flavour L
+
+# Placement and every later repair: at the router's default price of speed
+# (1.2% of area for 1% of period) setup repair stopped 43 ps short on the
+# lanes' multipliers with 152% of the cells' area still free. At 20 it
+# reached -2 ps on the same placement.
+set repair_area_per_period 20
+set repair_close_reachable 1
