@@ -22,6 +22,10 @@ CONSTRAINTS_DIR := $(ROOT)/constraints/$(GRADE)
 GRADE_SETTINGS := $(ROOT)/flow/settings_$(GRADE).tcl
 endif
 export FLOW_GRADE_SETTINGS := $(GRADE_SETTINGS)
+# Release 1.0's committed abstract, whose pins a speed grade's floorplan
+# takes (pin_reference in its settings)
+RELEASE_LEF := $(ROOT)/tools/views/hornbill_occ.lef
+PIN_REFERENCE := $(if $(GRADE),$(RELEASE_LEF))
 export FLOW_ROOT := $(ROOT)
 export FLOW_HOME ?= /opt/orfs/flow
 # These follow the configuration, not the environment; a command-line value
@@ -95,7 +99,7 @@ $(FLOW_DIR)/$(1).stamp: $(2) FORCE
 	fi
 endef
 
-$(eval $(call flow_stage,1_floorplan,$(NETLIST) $(FLOW_CONSTRAINTS)))
+$(eval $(call flow_stage,1_floorplan,$(NETLIST) $(FLOW_CONSTRAINTS) $(PIN_REFERENCE)))
 $(eval $(call flow_stage,2_power_grid,$(FLOW_DIR)/1_floorplan.stamp))
 $(eval $(call flow_stage,3_scan_swap,$(FLOW_DIR)/2_power_grid.stamp))
 $(eval $(call flow_stage,4_global_place,$(FLOW_DIR)/3_scan_swap.stamp $(FLOW_CONSTRAINTS)))
@@ -239,6 +243,7 @@ project_checks:
 	$(MAKE) -f $(ROOT)/Makefile reset_check || status=1; \
 	python3 $(ROOT)/scripts/vt_share.py $(FLOW_DIR)/6_final.v || status=1; \
 	$(MAKE) -f $(ROOT)/Makefile check_floorplan || status=1; \
+	$(MAKE) -f $(ROOT)/Makefile check_views_cases || status=1; \
 	$(MAKE) -f $(ROOT)/Makefile clock_reports || status=1; \
 	grep -h FIGURE $(FLOW_DIR)/reports/6_final_clock.rpt || status=1; \
 	echo "$(CONFIG): project checks: exit $$status"; exit $$status
@@ -350,8 +355,11 @@ handoff_sdc:
 	  echo "hand-off SDC: $(VIEWS_DIR)/$(CONFIG)_$${mode}_$$tag.sdc"; \
 	done; done
 
+# A speed grade keeps the slot of release 1.0: its abstract must have the
+# committed 1.125 GHz abstract's size and every pin's layer and shapes.
 check_views: check_handoff_sdc
 	$(CHECK_VIEWS) --lef $(VIEWS_DIR)/hornbill_occ.lef
+	$(if $(GRADE),python3 $(ROOT)/scripts/compare_lef_pins.py --reference $(RELEASE_LEF) --lef $(VIEWS_DIR)/hornbill_occ.lef)
 
 check_handoff_sdc:
 	@pids=""; \
@@ -368,8 +376,9 @@ check_handoff_sdc:
 	    || status=1; \
 	done; done; exit $$status
 
-# Both checks must fail on a broken copy: an abstract that lacks one port's
-# pin, and a hand-off SDC that lacks the budget of one port.
+# The checks must fail on a broken copy: an abstract that lacks one port's
+# pin, a hand-off SDC that lacks the budget of one port, and for a speed
+# grade an abstract with one pin moved.
 check_views_cases:
 	rm -rf $(BUILD)/views_scratch
 	mkdir -p $(BUILD)/views_scratch
@@ -381,6 +390,8 @@ check_views_cases:
 	$(call port_timing,$(BUILD)/views_scratch/budget_removed.sdc,slow,$(BUILD)/views_scratch/budget_removed.txt,0)
 	! python3 $(ROOT)/scripts/check_handoff_sdc.py --sdc $(BUILD)/views_scratch/budget_removed.sdc \
 	  --signoff $(PORTS_DIR)/signoff_func_slow.txt --handoff $(BUILD)/views_scratch/budget_removed.txt
+	$(if $(GRADE),cd $(ROOT) && GRADE_LEF=$(VIEWS_DIR)/hornbill_occ.lef REFERENCE_LEF=$(RELEASE_LEF) \
+	  CASE_DIR=$(BUILD)/views_scratch bash tests/cases/lef_pin_moved.sh)
 
 # Takes the views of this build as the committed ones.
 update_views:

@@ -225,10 +225,53 @@ set west_pins [port_names scan_*]
 set south_from [expr {$die_width / 2}]
 set south_to [expr {$weight_x - $weight_pin_channel}]
 set west_to [expr {$bank_y - $macro_halo}]
-set_io_pin_constraint -pin_names $north_pins -region top:$middle_left-$middle_right
-set_io_pin_constraint -pin_names $south_pins -region bottom:$south_from-$south_to
-set_io_pin_constraint -pin_names $west_pins -region left:$core_bottom-$west_to
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+if {$pin_reference eq ""} {
+  set_io_pin_constraint -pin_names $north_pins -region top:$middle_left-$middle_right
+  set_io_pin_constraint -pin_names $south_pins -region bottom:$south_from-$south_to
+  set_io_pin_constraint -pin_names $west_pins -region left:$core_bottom-$west_to
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+} else {
+  # Every signal pin as the reference abstract has it: same layer, same
+  # rectangle, fixed.
+  set lef [open $pin_reference]
+  set pin ""
+  set shapes {}
+  foreach line [split [read $lef] "\n"] {
+    set words [string map {";" ""} [string trim $line]]
+    switch -- [lindex $words 0] {
+      PIN { set pin [lindex $words 1]; set use ""; set layer "" }
+      USE { set use [lindex $words 1] }
+      LAYER { set layer [lindex $words 1] }
+      RECT {
+        if {$pin ne "" && $use eq "SIGNAL"} {
+          if {[dict exists $shapes $pin]} {
+            fail "pin $pin has more than one shape in $pin_reference"
+          }
+          dict set shapes $pin [list $layer {*}[lrange $words 1 4]]
+        }
+      }
+    }
+  }
+  close $lef
+  set placed_pins 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    if {![dict exists $shapes $name]} {
+      fail "port $name has no pin in $pin_reference"
+    }
+    lassign [dict get $shapes $name] layer x1 y1 x2 y2
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+      -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    incr placed_pins
+  }
+  if {$placed_pins != [dict size $shapes]} {
+    fail "placed $placed_pins pins of the [dict size $shapes] in $pin_reference"
+  }
+  puts "Pins from $pin_reference: $placed_pins"
+}
 
 report_design_area
 save_stage 1_floorplan

@@ -24,6 +24,69 @@ if {$placement_setup_repair} {
   repair_timing -setup
 }
 
+# Read muxes stay in their channel
+#
+# A cell fed by both banks of a facing pair is that pair's read mux and
+# belongs in the channel between them. Setup repair can rebuild such a cell
+# and put it near its loads in the logic strip; it is moved back to the
+# nearest place inside the channel, between the banks' lower edge and the
+# core's top, before legalisation.
+proc read_mux_channels {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {round($::macro_halo * $dbu)}]
+  set banks {}
+  foreach inst [macro_instances] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+      set box [$inst getBBox]
+      lappend banks [list $inst [$box xMin] [$box yMin] [$box xMax]]
+    }
+  }
+  set banks [lsort -integer -index 1 $banks]
+  if {[llength $banks] != 8} {
+    fail "found [llength $banks] of 8 tile banks"
+  }
+  set moved 0
+  for {set pair 0} {$pair < 4} {incr pair} {
+    lassign [lindex $banks [expr {2 * $pair}]] west west_left west_bottom west_right
+    lassign [lindex $banks [expr {2 * $pair + 1}]] east east_left east_bottom east_right
+    set feeds {}
+    foreach side [list $west $east] {
+      foreach iterm [$side getITerms] {
+        if {![string match rd_out* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal] && [$load getInst] ne $side} {
+            dict set feeds [[$load getInst] getName] [$side getName] 1
+          }
+        }
+      }
+    }
+    # A cell counts as astray as the floorplan check counts it: its origin
+    # lies left or right of the channel, or below the banks' lower edge less
+    # the halo. It then goes inside the channel by the halo on each side.
+    set bottom [expr {min($west_bottom, $east_bottom) - $halo}]
+    dict for {name sides} $feeds {
+      if {[dict size $sides] != 2} {
+        continue
+      }
+      set inst [$block findInst $name]
+      lassign [$inst getLocation] x y
+      if {$x >= $west_right && $x <= $east_left && $y >= $bottom} {
+        continue
+      }
+      set width [[$inst getMaster] getWidth]
+      set new_x [expr {min(max($x, $west_right + $halo), $east_left - $halo - $width)}]
+      set new_y [expr {max($y, max($west_bottom, $east_bottom))}]
+      $inst setLocation $new_x $new_y
+      incr moved
+    }
+  }
+  puts "Read mux cells moved back into their channels: $moved"
+  return $moved
+}
+read_mux_channels [ord::get_db_block]
+
 detailed_placement
 optimize_mirroring
 if {[catch {check_placement -verbose} message]} {

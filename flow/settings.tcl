@@ -38,6 +38,9 @@ set tap_distance 25
 # Pins
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+# An abstract LEF whose signal pins the floorplan takes as they stand there;
+# empty places the pins by the edge constraints.
+set pin_reference ""
 
 # Routing layers
 #

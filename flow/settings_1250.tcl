@@ -4,6 +4,11 @@
 # differs from the 1.125 GHz design stands here. The floorplan, pins, macro
 # places, grid and scan chains are those of the 1.125 GHz design.
 
+# Pins: every signal pin where release 1.0's committed abstract has it, so
+# that either grade fits the same slot. Placed by the constraints instead,
+# the pins followed the grade's netlist and 277 of them moved.
+set pin_reference $::env(FLOW_ROOT)/tools/views/hornbill_occ.lef
+
 # Synthesis: the same margin inside the 800 ps clock and the same price on
 # leaky twins.
 
