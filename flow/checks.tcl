@@ -140,3 +140,66 @@ proc repair_options {} {
     set_opt_config {*}$options
   }
 }
+
+# Hold repair at one margin. Where the settings name an SRAM hold buffer,
+# every hold buffer in a chain that ends on an SRAM input becomes that cell,
+# and a second pass pads what this took back with that cell alone, since the
+# SRAM inputs have little setup to spare (design review DR-11).
+proc repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin
+  if {$::sram_hold_buffer eq ""} {
+    return
+  }
+  set swapped [sram_hold_chains $::sram_hold_buffer]
+  set barred {}
+  foreach cell [get_lib_cells *] {
+    set name [get_name $cell]
+    if {[get_property $cell is_buffer] && $name ne $::sram_hold_buffer && $name ni $barred} {
+      lappend barred $name
+    }
+  }
+  set_dont_use $barred
+  repair_timing -hold -hold_margin $margin
+  unset_dont_use $barred
+  set again [sram_hold_chains $::sram_hold_buffer]
+  puts "SRAM hold buffers: $swapped made $::sram_hold_buffer, then $again more"
+  if {$again} {
+    fail "the second hold pass left $again other buffers in front of the SRAM inputs"
+  }
+}
+
+# Makes every hold buffer in a chain that ends on an SRAM input the given
+# cell; returns how many changed.
+proc sram_hold_chains {cell} {
+  set changed 0
+  foreach macro [macro_instances] {
+    foreach iterm [$macro getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      while {1} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+          if {[$candidate isOutputSignal]} {
+            set driver [$candidate getInst]
+          }
+        }
+        if {$driver eq "" || ![string match hold* [$driver getName]]
+            || ![string match BUF* [[$driver getMaster] getName]]} {
+          break
+        }
+        if {[[$driver getMaster] getName] ne $cell} {
+          replace_cell [$driver getName] $cell
+          incr changed
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+          break
+        }
+        set net [$input getNet]
+      }
+    }
+  }
+  return $changed
+}

@@ -78,7 +78,7 @@ report_checks -path_delay min -scenes fast -group_path_count 10 > $reports/6_3_e
 repair_options
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin [expr {$hold_floor + 3}]
+repair_hold [expr {$hold_floor + 3}]
 detailed_placement
 check_placement -verbose
 

@@ -23,3 +23,16 @@ set sram_launch_flavour L
 # reached -2 ps on the same placement.
 set repair_area_per_period 20
 set repair_close_reachable 1
+
+# Hold repair (after the tree, on global routes and in the ECO): the hold
+# buffers in front of the SRAM inputs are the smallest SLVT buffer, which
+# costs the SRAM setup least per ps of hold (design review DR-11). With the
+# repair's own choice, 159 SRAM inputs had an RVT BUFx2 in front.
+set sram_hold_buffer BUFx2_ASAP7_75t_SL
+
+# ECO: hold below 8 ps in the flow's extraction counts as failing. With the
+# 1.125 GHz floor of 5 ps the routed grade passed unchanged and sign-off read
+# 4.8 ps at FF on scan_in[4], less than the 4 to 6 ps by which hold inside a
+# block can read worse when a top is timed flat.
+set eco_hold_floor 8
+
