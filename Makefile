@@ -222,6 +222,8 @@ signoff_config: final views
 	cat $(SIGNOFF_OUT)/project_checks.txt; \
 	$(MAKE) -s -f $(ROOT)/Makefile power_by_unit > $(SIGNOFF_OUT)/power_by_unit.txt 2>&1 || status=1; \
 	cat $(SIGNOFF_OUT)/power_by_unit.txt; \
+	$(MAKE) -s -f $(ROOT)/Makefile sram_paths > $(SIGNOFF_OUT)/sram_paths.txt 2>&1 || status=1; \
+	cat $(SIGNOFF_OUT)/sram_paths.txt; \
 	$(MAKE) -f $(ROOT)/Makefile release_bars || status=1; \
 	$(MAKE) -f $(ROOT)/Makefile handoff || status=1; \
 	echo "$(CONFIG): project checks and sign-off: exit $$status"; exit $$status
@@ -247,6 +249,20 @@ project_checks:
 	$(MAKE) -f $(ROOT)/Makefile clock_reports || status=1; \
 	grep -h FIGURE $(FLOW_DIR)/reports/6_final_clock.rpt || status=1; \
 	echo "$(CONFIG): project checks: exit $$status"; exit $$status
+
+# Worst setup and hold paths into the SRAM inputs at SS and FF, from the
+# views' netlist and SPEF with the function-mode SDC (design review DR-11)
+SRAM_PATHS_DIR := $(BUILD)/sram_paths
+.PHONY: sram_paths
+sram_paths:
+	rm -rf $(SRAM_PATHS_DIR)
+	mkdir -p $(SRAM_PATHS_DIR)
+	@for corner in slow fast; do \
+	  VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(CONSTRAINTS_DIR)/$(CONFIG)_func.sdc \
+	    SRAM_REPORT=$(SRAM_PATHS_DIR)/$$corner.rpt $(STA) $(ROOT)/scripts/sram_paths.tcl \
+	    > $(SRAM_PATHS_DIR)/$$corner.log 2>&1 || { grep -E "^Error" $(SRAM_PATHS_DIR)/$$corner.log; exit 1; }; \
+	  grep '^SRAM inputs' $(SRAM_PATHS_DIR)/$$corner.log; \
+	done
 
 # Power by unit from the sign-off run's per-instance power, and the clock
 # gates' enable duty from its activity
@@ -287,8 +303,8 @@ handoff:
 	cp $(addprefix $(VIEWS_DIR)/,$(HANDOFF_SDCS)) $(HANDOFF_DIR)/constraints/
 	cp $(ROOT)/doc/integration.rst $(ROOT)/doc/interface.rst $(HANDOFF_DIR)/
 	cp $(SIGNOFF_OUT)/$(CONFIG)/report.json $(SIGNOFF_OUT)/$(CONFIG).txt $(SIGNOFF_OUT)/$(CONFIG)_release.txt \
-	  $(SIGNOFF_OUT)/project_checks.txt $(SIGNOFF_OUT)/power_by_unit.txt \
-	  $(ROOT)/runs/signoff.csv $(ROOT)/runs/release.rst $(ROOT)/runs/power.rst \
+	  $(SIGNOFF_OUT)/project_checks.txt $(SIGNOFF_OUT)/power_by_unit.txt $(SIGNOFF_OUT)/sram_paths.txt \
+	  $(addprefix $(ROOT)/runs/,signoff.csv release.rst power.rst $(if $(GRADE),grade_$(GRADE).rst)) \
 	  $(HANDOFF_DIR)/signoff/
 	cd $(HANDOFF_DIR) && git -C $(ROOT) describe --always --dirty --abbrev=12 > COMMIT && \
 	  find . -type f ! -name SHA256SUMS | LC_ALL=C sort | xargs sha256sum > SHA256SUMS

@@ -417,6 +417,18 @@ def main():
         print(f"  {kind:4} into {unit:30} {number:6d} cells {value:8.3f} mW")
     print()
 
+    print("Leakage by threshold flavour of the standard cells (macros apart)")
+    flavours = collections.defaultdict(lambda: [0, 0.0])
+    for instance, cell in cells.items():
+        match = re.search(r"_ASAP7_75t_(SL|L|R)$", cell)
+        flavour = {"SL": "SLVT", "L": "LVT", "R": "RVT"}[match.group(1)] if match else "macro"
+        flavours[flavour][0] += 1
+        flavours[flavour][1] += 1e3 * power[instance][3]
+    for flavour in ("SLVT", "LVT", "RVT", "macro"):
+        number, leakage = flavours[flavour]
+        print(f"  {flavour:6} {number:6d} cells {leakage:8.3f} mW leakage")
+    print()
+
     print("Clock gate enables (static probability of ENA, share of clock edges passed)")
     bias = [gate for gate in gates if ".bias_word[" in gate[1]]
     for group, instance, net, probability, passed in gates:
