@@ -142,9 +142,9 @@ proc repair_options {} {
 }
 
 # Hold repair at one margin. Where the settings name an SRAM hold buffer,
-# every hold buffer in a chain that ends on an SRAM input becomes that cell,
-# and a second pass pads what this took back with that cell alone, since the
-# SRAM inputs have little setup to spare (design review DR-11).
+# every hold buffer in the fan-in of an SRAM input becomes that cell, and a
+# second pass pads what this took back with that cell alone, since the SRAM
+# inputs have little setup to spare (design review DR-11).
 proc repair_hold {margin} {
   repair_timing -hold -hold_margin $margin
   if {$::sram_hold_buffer eq ""} {
@@ -168,36 +168,43 @@ proc repair_hold {margin} {
   }
 }
 
-# Makes every hold buffer in a chain that ends on an SRAM input the given
-# cell; returns how many changed.
+# Makes every hold buffer in the fan-in of an SRAM input, through logic
+# alone, the given cell; returns how many changed.
 proc sram_hold_chains {cell} {
   set changed 0
+  set seen {}
+  set pending {}
   foreach macro [macro_instances] {
     foreach iterm [$macro getITerms] {
-      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk" || [$iterm getNet] eq "NULL"} {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
+        lappend pending [$iterm getNet]
+      }
+    }
+  }
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
         continue
       }
-      set net [$iterm getNet]
-      while {1} {
-        set driver ""
-        foreach candidate [$net getITerms] {
-          if {[$candidate isOutputSignal]} {
-            set driver [$candidate getInst]
-          }
+      set driver [$iterm getInst]
+      set master [[$driver getMaster] getName]
+      if {[[$driver getMaster] isBlock] || [regexp {^(SDF|DFF|ICG)} $master]} {
+        continue
+      }
+      if {[string match hold* [$driver getName]] && [string match BUF* $master] && $master ne $cell} {
+        replace_cell [$driver getName] $cell
+        incr changed
+      }
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend pending [$input getNet]
         }
-        if {$driver eq "" || ![string match hold* [$driver getName]]
-            || ![string match BUF* [[$driver getMaster] getName]]} {
-          break
-        }
-        if {[[$driver getMaster] getName] ne $cell} {
-          replace_cell [$driver getName] $cell
-          incr changed
-        }
-        set input [$driver findITerm A]
-        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-          break
-        }
-        set net [$input getNet]
       }
     }
   }

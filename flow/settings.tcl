@@ -94,9 +94,9 @@ set route_hold_margin 10
 # ECO on the routed design: hold below this floor counts as failing
 set eco_hold_floor 5
 
-# Hold buffers in front of the SRAM inputs: a cell name makes every hold
-# buffer of a chain that ends on an SRAM input that cell, after each hold
-# repair; empty keeps the repair's own choice.
+# Hold buffers on the SRAM input paths: a cell name makes every hold buffer
+# in the fan-in of an SRAM input, through logic alone, that cell after each
+# hold repair; empty keeps the repair's own choice.
 set sram_hold_buffer ""
 
 # A speed grade sets what differs in a file of its own, which the build

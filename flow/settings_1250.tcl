@@ -25,14 +25,17 @@ set repair_area_per_period 20
 set repair_close_reachable 1
 
 # Hold repair (after the tree, on global routes and in the ECO): the hold
-# buffers in front of the SRAM inputs are the smallest SLVT buffer, which
-# costs the SRAM setup least per ps of hold (design review DR-11). With the
-# repair's own choice, 159 SRAM inputs had an RVT BUFx2 in front.
+# buffers on the SRAM input paths are the smallest SLVT buffer, which costs
+# the SRAM setup least per ps of hold (design review DR-11). With the
+# repair's own choice, 159 SRAM inputs had an RVT BUFx2 right in front, and
+# the worst SRAM address path had two more further up.
 set sram_hold_buffer BUFx2_ASAP7_75t_SL
 
-# ECO: hold below 8 ps in the flow's extraction counts as failing. With the
-# 1.125 GHz floor of 5 ps the routed grade passed unchanged and sign-off read
-# 4.8 ps at FF on scan_in[4], less than the 4 to 6 ps by which hold inside a
-# block can read worse when a top is timed flat.
-set eco_hold_floor 8
-
+# ECO: hold below 10 ps in the flow's extraction counts as failing, and the
+# ECO repairs it to 13 ps. With the 1.125 GHz floor of 5 ps the routed grade
+# passed unchanged and sign-off read 4.8 ps of hold at FF (scan_in[4]), less
+# than the 4 to 6 ps by which hold inside a block can read worse when a top
+# is timed flat; sign-off has read 1 to 3 ps less hold than the flow. A
+# margin of 15 ps on global routes instead did not help: the routed hold
+# came out at 7.0 ps, against 8.2 ps with 10.
+set eco_hold_floor 10
