@@ -34,29 +34,29 @@ set_load 10 [all_outputs]
 # each corner has its own file, in which the arrival at the register
 # nearest the mean is written out: max budgets add its late arrival and
 # min budgets its early arrival.
-#   u_tex_rx.queue[0][6]$_DFFE_PP_/CLK
-#   early 135.49 ps, late 156.98 ps
+#   u_tex_rx.geom_load_data[67]$_DFFE_PP_/CLK
+#   early 135.53 ps, late 157.05 ps
 
 # texel stream, north edge, 445.00 ps outside
-set_input_delay -clock core_clk -max 601.98 [get_ports {tex_valid tex_data[*] tex_last}]
-set_input_delay -clock core_clk -min 135.49 [get_ports {tex_valid tex_data[*] tex_last}]
-set_output_delay -clock core_clk -max 288.02 [get_ports {tex_ready}]
-set_output_delay -clock core_clk -min -135.49 [get_ports {tex_ready}]
+set_input_delay -clock core_clk -max 602.05 [get_ports {tex_valid tex_data[*] tex_last}]
+set_input_delay -clock core_clk -min 135.53 [get_ports {tex_valid tex_data[*] tex_last}]
+set_output_delay -clock core_clk -max 287.95 [get_ports {tex_ready}]
+set_output_delay -clock core_clk -min -135.53 [get_ports {tex_ready}]
 
 # query and configuration stream, north edge, 355.00 ps outside
-set_input_delay -clock core_clk -max 511.98 [get_ports {qry_valid qry_data[*]}]
-set_input_delay -clock core_clk -min 135.49 [get_ports {qry_valid qry_data[*]}]
-set_output_delay -clock core_clk -max 198.02 [get_ports {qry_ready}]
-set_output_delay -clock core_clk -min -135.49 [get_ports {qry_ready}]
+set_input_delay -clock core_clk -max 512.05 [get_ports {qry_valid qry_data[*]}]
+set_input_delay -clock core_clk -min 135.53 [get_ports {qry_valid qry_data[*]}]
+set_output_delay -clock core_clk -max 197.95 [get_ports {qry_ready}]
+set_output_delay -clock core_clk -min -135.53 [get_ports {qry_ready}]
 
 # result stream, south edge, 400.00 ps outside
-set_input_delay -clock core_clk -max 556.98 [get_ports {res_ready}]
-set_input_delay -clock core_clk -min 135.49 [get_ports {res_ready}]
-set_output_delay -clock core_clk -max 243.02 [get_ports {res_valid res_data[*]}]
-set_output_delay -clock core_clk -min -135.49 [get_ports {res_valid res_data[*]}]
+set_input_delay -clock core_clk -max 557.05 [get_ports {res_ready}]
+set_input_delay -clock core_clk -min 135.53 [get_ports {res_ready}]
+set_output_delay -clock core_clk -max 242.95 [get_ports {res_valid res_data[*]}]
+set_output_delay -clock core_clk -min -135.53 [get_ports {res_valid res_data[*]}]
 
 # reset and scan, no budget from the NPU top, 400.00 ps outside
-set_input_delay -clock core_clk -max 556.98 [get_ports {rst_n scan_en scan_in[*]}]
-set_input_delay -clock core_clk -min 135.49 [get_ports {rst_n scan_en scan_in[*]}]
-set_output_delay -clock core_clk -max 243.02 [get_ports {scan_out[*]}]
-set_output_delay -clock core_clk -min -135.49 [get_ports {scan_out[*]}]
+set_input_delay -clock core_clk -max 557.05 [get_ports {rst_n scan_en scan_in[*]}]
+set_input_delay -clock core_clk -min 135.53 [get_ports {rst_n scan_en scan_in[*]}]
+set_output_delay -clock core_clk -max 242.95 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -min -135.53 [get_ports {scan_out[*]}]

@@ -34,29 +34,29 @@ set_load 10 [all_outputs]
 # each corner has its own file, in which the arrival at the register
 # nearest the mean is written out: max budgets add its late arrival and
 # min budgets its early arrival.
-#   u_gather.g_bank[2].u_queue.entry_texel[232]$_DFFE_PP_/CLK
-#   early 216.77 ps, late 254.75 ps
+#   u_mlp.bias_layer[1].bias_word[14].word_q[0]$_SDFF_PP0_/CLK
+#   early 215.52 ps, late 256.27 ps
 
 # texel stream, north edge, 445.00 ps outside
-set_input_delay -clock core_clk -max 699.75 [get_ports {tex_valid tex_data[*] tex_last}]
-set_input_delay -clock core_clk -min 216.77 [get_ports {tex_valid tex_data[*] tex_last}]
-set_output_delay -clock core_clk -max 190.25 [get_ports {tex_ready}]
-set_output_delay -clock core_clk -min -216.77 [get_ports {tex_ready}]
+set_input_delay -clock core_clk -max 701.27 [get_ports {tex_valid tex_data[*] tex_last}]
+set_input_delay -clock core_clk -min 215.52 [get_ports {tex_valid tex_data[*] tex_last}]
+set_output_delay -clock core_clk -max 188.73 [get_ports {tex_ready}]
+set_output_delay -clock core_clk -min -215.52 [get_ports {tex_ready}]
 
 # query and configuration stream, north edge, 355.00 ps outside
-set_input_delay -clock core_clk -max 609.75 [get_ports {qry_valid qry_data[*]}]
-set_input_delay -clock core_clk -min 216.77 [get_ports {qry_valid qry_data[*]}]
-set_output_delay -clock core_clk -max 100.25 [get_ports {qry_ready}]
-set_output_delay -clock core_clk -min -216.77 [get_ports {qry_ready}]
+set_input_delay -clock core_clk -max 611.27 [get_ports {qry_valid qry_data[*]}]
+set_input_delay -clock core_clk -min 215.52 [get_ports {qry_valid qry_data[*]}]
+set_output_delay -clock core_clk -max 98.73 [get_ports {qry_ready}]
+set_output_delay -clock core_clk -min -215.52 [get_ports {qry_ready}]
 
 # result stream, south edge, 400.00 ps outside
-set_input_delay -clock core_clk -max 654.75 [get_ports {res_ready}]
-set_input_delay -clock core_clk -min 216.77 [get_ports {res_ready}]
-set_output_delay -clock core_clk -max 145.25 [get_ports {res_valid res_data[*]}]
-set_output_delay -clock core_clk -min -216.77 [get_ports {res_valid res_data[*]}]
+set_input_delay -clock core_clk -max 656.27 [get_ports {res_ready}]
+set_input_delay -clock core_clk -min 215.52 [get_ports {res_ready}]
+set_output_delay -clock core_clk -max 143.73 [get_ports {res_valid res_data[*]}]
+set_output_delay -clock core_clk -min -215.52 [get_ports {res_valid res_data[*]}]
 
 # reset and scan, no budget from the NPU top, 400.00 ps outside
-set_input_delay -clock core_clk -max 654.75 [get_ports {rst_n scan_en scan_in[*]}]
-set_input_delay -clock core_clk -min 216.77 [get_ports {rst_n scan_en scan_in[*]}]
-set_output_delay -clock core_clk -max 145.25 [get_ports {scan_out[*]}]
-set_output_delay -clock core_clk -min -216.77 [get_ports {scan_out[*]}]
+set_input_delay -clock core_clk -max 656.27 [get_ports {rst_n scan_en scan_in[*]}]
+set_input_delay -clock core_clk -min 215.52 [get_ports {rst_n scan_en scan_in[*]}]
+set_output_delay -clock core_clk -max 143.73 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -min -215.52 [get_ports {scan_out[*]}]

@@ -34,29 +34,29 @@ set_load 10 [all_outputs]
 # each corner has its own file, in which the arrival at the register
 # nearest the mean is written out: max budgets add its late arrival and
 # min budgets its early arrival.
-#   u_gather.g_bank[1].u_queue.entry_texel[105]$_DFFE_PP_/CLK
-#   early 135.86 ps, late 158.53 ps
+#   u_gather.g_bank[2].u_queue.entry_texel[113]$_DFFE_PP_/CLK
+#   early 135.63 ps, late 158.90 ps
 
 # texel stream, north edge, 445.00 ps outside
-set_input_delay -clock core_clk -max 603.53 [get_ports {tex_valid tex_data[*] tex_last}]
-set_input_delay -clock core_clk -min 135.86 [get_ports {tex_valid tex_data[*] tex_last}]
-set_output_delay -clock core_clk -max 286.47 [get_ports {tex_ready}]
-set_output_delay -clock core_clk -min -135.86 [get_ports {tex_ready}]
+set_input_delay -clock core_clk -max 603.90 [get_ports {tex_valid tex_data[*] tex_last}]
+set_input_delay -clock core_clk -min 135.63 [get_ports {tex_valid tex_data[*] tex_last}]
+set_output_delay -clock core_clk -max 286.10 [get_ports {tex_ready}]
+set_output_delay -clock core_clk -min -135.63 [get_ports {tex_ready}]
 
 # query and configuration stream, north edge, 355.00 ps outside
-set_input_delay -clock core_clk -max 513.53 [get_ports {qry_valid qry_data[*]}]
-set_input_delay -clock core_clk -min 135.86 [get_ports {qry_valid qry_data[*]}]
-set_output_delay -clock core_clk -max 196.47 [get_ports {qry_ready}]
-set_output_delay -clock core_clk -min -135.86 [get_ports {qry_ready}]
+set_input_delay -clock core_clk -max 513.90 [get_ports {qry_valid qry_data[*]}]
+set_input_delay -clock core_clk -min 135.63 [get_ports {qry_valid qry_data[*]}]
+set_output_delay -clock core_clk -max 196.10 [get_ports {qry_ready}]
+set_output_delay -clock core_clk -min -135.63 [get_ports {qry_ready}]
 
 # result stream, south edge, 400.00 ps outside
-set_input_delay -clock core_clk -max 558.53 [get_ports {res_ready}]
-set_input_delay -clock core_clk -min 135.86 [get_ports {res_ready}]
-set_output_delay -clock core_clk -max 241.47 [get_ports {res_valid res_data[*]}]
-set_output_delay -clock core_clk -min -135.86 [get_ports {res_valid res_data[*]}]
+set_input_delay -clock core_clk -max 558.90 [get_ports {res_ready}]
+set_input_delay -clock core_clk -min 135.63 [get_ports {res_ready}]
+set_output_delay -clock core_clk -max 241.10 [get_ports {res_valid res_data[*]}]
+set_output_delay -clock core_clk -min -135.63 [get_ports {res_valid res_data[*]}]
 
 # reset and scan, no budget from the NPU top, 5000.00 ps outside
-set_input_delay -clock core_clk -max 5158.53 [get_ports {rst_n scan_en scan_in[*]}]
-set_input_delay -clock core_clk -min 135.86 [get_ports {rst_n scan_en scan_in[*]}]
-set_output_delay -clock core_clk -max 4841.47 [get_ports {scan_out[*]}]
-set_output_delay -clock core_clk -min -135.86 [get_ports {scan_out[*]}]
+set_input_delay -clock core_clk -max 5158.90 [get_ports {rst_n scan_en scan_in[*]}]
+set_input_delay -clock core_clk -min 135.63 [get_ports {rst_n scan_en scan_in[*]}]
+set_output_delay -clock core_clk -max 4841.10 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -min -135.63 [get_ports {scan_out[*]}]

@@ -34,29 +34,29 @@ set_load 10 [all_outputs]
 # each corner has its own file, in which the arrival at the register
 # nearest the mean is written out: max budgets add its late arrival and
 # min budgets its early arrival.
-#   u_buf1.geom_out[0]$_DFFE_PP_/CLK
-#   early 216.74 ps, late 253.54 ps
+#   u_gather.g_bank[2].u_queue.entry_texel[155]$_DFFE_PP_/CLK
+#   early 215.94 ps, late 254.66 ps
 
 # texel stream, north edge, 445.00 ps outside
-set_input_delay -clock core_clk -max 698.54 [get_ports {tex_valid tex_data[*] tex_last}]
-set_input_delay -clock core_clk -min 216.74 [get_ports {tex_valid tex_data[*] tex_last}]
-set_output_delay -clock core_clk -max 191.46 [get_ports {tex_ready}]
-set_output_delay -clock core_clk -min -216.74 [get_ports {tex_ready}]
+set_input_delay -clock core_clk -max 699.66 [get_ports {tex_valid tex_data[*] tex_last}]
+set_input_delay -clock core_clk -min 215.94 [get_ports {tex_valid tex_data[*] tex_last}]
+set_output_delay -clock core_clk -max 190.34 [get_ports {tex_ready}]
+set_output_delay -clock core_clk -min -215.94 [get_ports {tex_ready}]
 
 # query and configuration stream, north edge, 355.00 ps outside
-set_input_delay -clock core_clk -max 608.54 [get_ports {qry_valid qry_data[*]}]
-set_input_delay -clock core_clk -min 216.74 [get_ports {qry_valid qry_data[*]}]
-set_output_delay -clock core_clk -max 101.46 [get_ports {qry_ready}]
-set_output_delay -clock core_clk -min -216.74 [get_ports {qry_ready}]
+set_input_delay -clock core_clk -max 609.66 [get_ports {qry_valid qry_data[*]}]
+set_input_delay -clock core_clk -min 215.94 [get_ports {qry_valid qry_data[*]}]
+set_output_delay -clock core_clk -max 100.34 [get_ports {qry_ready}]
+set_output_delay -clock core_clk -min -215.94 [get_ports {qry_ready}]
 
 # result stream, south edge, 400.00 ps outside
-set_input_delay -clock core_clk -max 653.54 [get_ports {res_ready}]
-set_input_delay -clock core_clk -min 216.74 [get_ports {res_ready}]
-set_output_delay -clock core_clk -max 146.46 [get_ports {res_valid res_data[*]}]
-set_output_delay -clock core_clk -min -216.74 [get_ports {res_valid res_data[*]}]
+set_input_delay -clock core_clk -max 654.66 [get_ports {res_ready}]
+set_input_delay -clock core_clk -min 215.94 [get_ports {res_ready}]
+set_output_delay -clock core_clk -max 145.34 [get_ports {res_valid res_data[*]}]
+set_output_delay -clock core_clk -min -215.94 [get_ports {res_valid res_data[*]}]
 
 # reset and scan, no budget from the NPU top, 5000.00 ps outside
-set_input_delay -clock core_clk -max 5253.54 [get_ports {rst_n scan_en scan_in[*]}]
-set_input_delay -clock core_clk -min 216.74 [get_ports {rst_n scan_en scan_in[*]}]
-set_output_delay -clock core_clk -max 4746.46 [get_ports {scan_out[*]}]
-set_output_delay -clock core_clk -min -216.74 [get_ports {scan_out[*]}]
+set_input_delay -clock core_clk -max 5254.66 [get_ports {rst_n scan_en scan_in[*]}]
+set_input_delay -clock core_clk -min 215.94 [get_ports {rst_n scan_en scan_in[*]}]
+set_output_delay -clock core_clk -max 4745.34 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -min -215.94 [get_ports {scan_out[*]}]
