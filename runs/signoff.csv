@@ -17,15 +17,15 @@ hornbill_occ,wire_length_um,345183
 hornbill_occ_1250,bench_lanes,32
 hornbill_occ_1250,bench_query_interval_cycles,16
 hornbill_occ_1250,bench_workload_queries,2048
-hornbill_occ_1250,cell_area_um2,7457.93
+hornbill_occ_1250,cell_area_um2,7663.99
 hornbill_occ_1250,core_area_um2,33878.5
 hornbill_occ_1250,die_area_um2,35531.5
 hornbill_occ_1250,excepted_endpoints,0
 hornbill_occ_1250,exceptions,2
-hornbill_occ_1250,hold_slack_ns,0.01077
+hornbill_occ_1250,hold_slack_ns,0.014955
 hornbill_occ_1250,period_ns,0.8
-hornbill_occ_1250,power_mw,68.3924
-hornbill_occ_1250,setup_slack_ns,0.038674
+hornbill_occ_1250,power_mw,68.5665
+hornbill_occ_1250,setup_slack_ns,0.04673
 hornbill_occ_1250,synth_cells,44991
 hornbill_occ_1250,timed_endpoints,36536
-hornbill_occ_1250,wire_length_um,369467
+hornbill_occ_1250,wire_length_um,374439
