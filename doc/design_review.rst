@@ -58,3 +58,43 @@ Budgets recomputed without a fault: macro area 12,792 um2, 231 of 256 words
 in the fullest bank, the 22-bit blend sum (largest 1,572,864), 70.3 and
 51.1 M queries per second against 46.1 M, and the SRAM clock to output of
 240 ps with its derate.
+
+Speed grade at 1.25 GHz
+-----------------------
+
+The plan's section on the 800 ps grade was reviewed against the budgets,
+with the kit's Liberty for the cell figures. The runs named below are those
+of the grade's configuration, ``signoff/hornbill_occ_1250.toml``; their
+figures are in the grade's run record (Speed grade at 1.25 GHz: run
+record), run ``grade_signoff``.
+
+========  ==========  ===========================================  ==============================================  ==============================
+ID        Severity    Failing case                                 Fix                                             Covered by
+========  ==========  ===========================================  ==============================================  ==============================
+DR-9      minor       Each port's inside budget was given as the   The budgets are restated from the mean          Grade sign-off: ``slack``
+          (raised as  period less the outside delay, without the   arrival, less the uncertainty: outputs 328 ps   output items at SS and
+          serious)    27 ps uncertainty and the clock-to-output,   (``tex_ready``), 373 (``res_*``) and 418        ``clocks`` port-register
+                      and the whole clock insertion (about 250     (``qry_ready``); inputs 328 (texel stream) and  offsets; the hand-off SDC
+                      ps) was charged to the outputs. The second   418 (query stream).                             check of the grade in
+                      part does not hold: sign-off counts port                                                     ``make GRADE=1250 views``
+                      budgets from the mean clock arrival at the
+                      registers, so the insertion cancels.
+DR-10     minor (not  With 0 ps minimum input delay each input     None beyond DR-9's restatement.                 Grade sign-off: input hold
+          a fault as  bit was said to need about 158 ps of hold                                                    items at FF
+          stated)     padding at FF. That again counted the
+                      insertion; from the mean arrival the pad
+                      covers only the capture clock's OCV spread,
+                      the 8 ps uncertainty and the hold time.
+DR-11     serious     SLVT flops launch earlier at FF and need     The launch flops of the SRAM address, data and  Grade sign-off: hold at FF and
+                      more hold time, so a 1.0 path with 12.7 ps   enable paths are LVT (``sram_launch_flavour``   setup at SS into the SRAM
+                      of hold between two swapped flops ends near  in the grade's settings). Every hold buffer in  pins; ``make GRADE=1250
+                      -5 ps. The SRAM inputs need 55 ps of hold    the fan-in of an SRAM input is the smallest     sram_paths`` (worst SRAM-input
+                      with the derate and keep little setup, less  SLVT buffer (``sram_hold_buffer``). Hold is     paths, quoted in the grade's
+                      than one RVT hold buffer costs at SS.        repaired after the tree, on global routes and   run record)
+                                                                   after extraction, with FF at or above zero.
+========  ==========  ===========================================  ==============================================  ==============================
+
+Recomputed for the grade without a fault: SRAM margins of about 51 ps on the
+write side and 161 ps on the read side at 800 ps, the worst path's 49 ps,
+the grant loop at about 320 ps against 773 ps, power up 11.1% with the
+clock, the static drop, the die of 35,531.5 um2 and the scan shift at 10 ns.

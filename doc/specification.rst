@@ -269,6 +269,89 @@ M4 supply pins, and the block's supply pins are its M9 straps. For IR
 analysis each tile bank draws 2.0 mW and the weight macro 2.5 mW, and the
 static drop must stay within 3% per rail.
 
+Speed grade at 1.25 GHz
+-----------------------
+
+The same RTL, testbench, floorplan, die, macro places and pins are closed a
+second time at 800 ps at SS for a faster NPU top, with the same 27 ps setup
+and 8 ps hold uncertainty, 5% OCV and port budgets in absolute ps. The grade
+is its own sign-off configuration (``signoff/hornbill_occ_1250.toml``), with
+its own mode SDC files in ``constraints/1250`` and its settings, by stage,
+in ``flow/settings_1250.tcl``, which is read after the 1.125 GHz settings.
+``make GRADE=1250`` builds it in ``build/1250``.
+
+Where the 89 ps come from. At 889 ps the worst path, from the gather's
+corner register into a blend product, kept 40 ps through LVT logic and RVT
+scan flops, and SLVT was 6.3% of the cells against a cap of 32%. Taking
+89 ps off every path, the plan was judged on trial placements at 800 ps,
+whose worst paths name the classes that bind (the grade's run record,
+Trial placements at 800 ps):
+
+======================================  =======================================================
+Trial at 800 ps                          Worst paths at placement (SS, ideal clock)
+======================================  =======================================================
+Release 1.0's settings: synthesis       -43.6 ps: the lanes' 8 x 8 multipliers, from the
+120 ps inside the clock, the router's   operand register through a 20-load LVT buffer and a
+default price of speed                  ripple of MAJx2 cells into ``product[14]``; -20.8 ps:
+                                        ``tex_valid`` into the loader's word registers. The
+                                        repair stopped with 152% of the cells' area still free,
+                                        pricing 1% of the period at 2.5% of area.
+Price of speed 20 (1% of the period     -2.0 ps, on the blend's products.
+worth up to 20% of area)
+The grade's own flow, ``scan_en``       The ``scan_en`` tree into 8,400 SE pins missed by
+given half the period in the flow SDC   104 ps, and the repair took the whole clock as out of
+                                        reach, leaving the loader's geometry arithmetic
+                                        (``queue_head`` to ``geom_load_data[63]``) at -37 ps.
+``scan_en`` given the whole period      +5.5 ps (``tex_valid`` into ``u_tex_rx.v``), +13.3 ps
+in the flow SDC                         between registers (the blend's products).
+======================================  =======================================================
+
+The plan that follows, part by part:
+
+- Synthesis aims at the new period with the same 120 ps inside it and the
+  same leakage price. Its estimate misses 800 ps by 51 ps on the reset
+  register's path to ``tex_ready``, as at 889 ps, and it puts 21.4% of the
+  cells on SLVT (16.6% at 889 ps). Layout's repair then moves cells back
+  to LVT and RVT wherever slack allows.
+- Threshold assignment under the cap. Setup repair in every stage may swap
+  any cell to any threshold but the scan flops (which keep synthesis'
+  flavour) and the SRAM launch flops (LVT, below), and the SLVT share is
+  measured on the final netlist by ``scripts/vt_share.py``.
+- Sizing. The repair's price of speed is raised from the router's default
+  to 20 in every stage that repairs (``repair_area_per_period``), with the
+  ends within reach closed as well (``repair_close_reachable``). The flow
+  SDC gives ``scan_en`` the whole period: sign-off holds it by case analysis
+  in both modes, so its path to the SE pins is never timed there, and with
+  half the period it made the repair give up on the clock.
+- SRAM paths and their early clock. The SRAM clocks keep their 30 ps lead
+  on the mean register arrival. In release 1.0 the worst SRAM input kept
+  158.8 ps of setup at SS, so about 70 ps were left at 800 ps, and the plan
+  took about 50 ps on the bank write side. The launch flops of the SRAM address, data and enable paths are
+  LVT (``sram_launch_flavour``), since an SLVT flop launches earlier and
+  needs more hold time (design review DR-11), and every hold buffer in
+  front of an SRAM input is the smallest SLVT buffer, which costs the
+  least setup per ps of hold (``sram_hold_buffer``).
+- Port paths. Every stream port goes straight into or out of a register,
+  and the budgets count from the mean clock arrival at the registers, so
+  an output has 328 ps (``tex_ready``), 373 ps (``res_*``) or 418 ps
+  (``qry_ready``) and an input 328 ps (texel stream) or 418 ps (query
+  stream), setup included (design review DR-9). Release 1.0's outputs took
+  about 200 to 245 ps, so ``tex_ready`` has the least in hand.
+- Hold at FF. SLVT flops launch earlier and need more hold time, so a pair
+  of swapped flops loses about 18 ps. Hold is repaired after the tree, on
+  global routes and in the ECO, whose floor rises from 5 to 10 ps
+  (``eco_hold_floor``), because a top timed flat can read a block's hold
+  4 to 6 ps worse than the block alone, and sign-off read 4.8 ps with the
+  floor of 5 ps.
+
+At sign-off (run ``grade_signoff``) the classes that bind are the blend's
+products between registers (setup +46.7 ps at SS, from the gather's corner
+register), ``qry_ready`` among the outputs (+123.7 ps of its 418 ps) and
+the texel input among the inputs (+51.0 ps of 328 ps), the bank address
+path among the SRAM inputs (+92.9 ps at SS, an estimate), and hold at FF
+between neighbouring scan flops (+15.0 ps). SLVT is 14.9% of the final
+netlist's cells.
+
 Verification
 ------------
 

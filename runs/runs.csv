@@ -1,12 +1,20 @@
-run,date,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,note
-route_first,2026-12-22,6_2_route (failed),19.3,0,3.5,5,1084,20123,V8 cuts of the M8 mesh and the rail stacks on one centre; see grid_vias.rst
-grid_mid_row,2026-12-22,6_final,20.2,0,12.8,12,0,20230,M8 straps mid-row and a site between bank pairs; overflow along the M9 straps; see route_reserve.rst
-chain_1,2026-12-22,6_final,19.2,0,12.2,0,0,20252,clean build from place with a 0.20 global route reserve; layout sign-off passed; netlist replaced by the new texel loader
-chain_2,2026-12-22,6_final,26.4,0,10.4,0,0,20281,new netlist; weight SRAM clock buffer BUFx4 at 66 ps slew; see sram_clock_slew.rst
-chain_3,2026-12-22,6_final,27.0,0,11.9,0,0,20263,SRAM clock buffer held to 45 ps slew; layout sign-off passed; timing sign-off failed port_buffers and parasitics; see port_buffers_names.rst
-chain_4,2026-12-22,6_final,21.6,0,11.8,0,0,20266,buffers on every port and distinct scan_en buffer names; layout and timing sign-off passed (SS setup +30.7 ps and FF hold +11.3 ps there); see chain_4.rst
-scan_out_fix,2026-12-23,6_final,34.1,0,13.0,0,0,20292,scan outputs' old cone removed; structure allowances; see scan_out_drivers.rst
-signoff_pass,2026-12-23,signoff,40.1,0,12.7,0,0,20292,whole sign-off PASS in both modes at SS TT FF; IR 1.93%; see signoff_first_pass.rst
-clean_checkout,2026-12-23,signoff,40.1,0,12.7,0,0,20292,make signoff from a clean checkout of 8cf6c0b: SIGNOFF PASS and own checks pass; see signoff_clean_checkout.rst
-closure,2026-12-23,signoff,40.1,0,12.7,0,0,20292,whole sign-off of 965468b in the working folder under the outline goal with committed views: SIGNOFF PASS (30 passed; rebuilt 7 of 7; goals 5 of 5)
-release_1.0,2026-12-23,signoff,40.1,0,12.7,0,0,20292,make signoff from a clean checkout of 937bf4f: SIGNOFF PASS and own checks pass; release bars pass; hand-off package; see release.rst
+run,configuration,date,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,note
+route_first,hornbill_occ,2026-12-22,6_2_route (failed),19.3,0,3.5,5,1084,20123,V8 cuts of the M8 mesh and the rail stacks on one centre; see grid_vias.rst
+grid_mid_row,hornbill_occ,2026-12-22,6_final,20.2,0,12.8,12,0,20230,M8 straps mid-row and a site between bank pairs; overflow along the M9 straps; see route_reserve.rst
+chain_1,hornbill_occ,2026-12-22,6_final,19.2,0,12.2,0,0,20252,clean build from place with a 0.20 global route reserve; layout sign-off passed; netlist replaced by the new texel loader
+chain_2,hornbill_occ,2026-12-22,6_final,26.4,0,10.4,0,0,20281,new netlist; weight SRAM clock buffer BUFx4 at 66 ps slew; see sram_clock_slew.rst
+chain_3,hornbill_occ,2026-12-22,6_final,27.0,0,11.9,0,0,20263,SRAM clock buffer held to 45 ps slew; layout sign-off passed; timing sign-off failed port_buffers and parasitics; see port_buffers_names.rst
+chain_4,hornbill_occ,2026-12-22,6_final,21.6,0,11.8,0,0,20266,buffers on every port and distinct scan_en buffer names; layout and timing sign-off passed (SS setup +30.7 ps and FF hold +11.3 ps there); see chain_4.rst
+scan_out_fix,hornbill_occ,2026-12-23,6_final,34.1,0,13.0,0,0,20292,scan outputs' old cone removed; structure allowances; see scan_out_drivers.rst
+signoff_pass,hornbill_occ,2026-12-23,signoff,40.1,0,12.7,0,0,20292,whole sign-off PASS in both modes at SS TT FF; IR 1.93%; see signoff_first_pass.rst
+clean_checkout,hornbill_occ,2026-12-23,signoff,40.1,0,12.7,0,0,20292,make signoff from a clean checkout of 8cf6c0b: SIGNOFF PASS and own checks pass; see signoff_clean_checkout.rst
+closure,hornbill_occ,2026-12-23,signoff,40.1,0,12.7,0,0,20292,whole sign-off of 965468b in the working folder under the outline goal with committed views: SIGNOFF PASS (30 passed; rebuilt 7 of 7; goals 5 of 5)
+release_1.0,hornbill_occ,2026-12-23,signoff,40.1,0,12.7,0,0,20292,make signoff from a clean checkout of 937bf4f: SIGNOFF PASS and own checks pass; release bars pass; hand-off package; see release.rst
+grade_trial_default,hornbill_occ_1250,2026-12-23,5_detail_place,-43.6,-2164.5,-,-,-,20144,synthesis at 800 ps with release 1.0's settings; the lanes' multipliers bind; repair stopped by its price of speed; see grade_1250.rst
+grade_trial_price,hornbill_occ_1250,2026-12-23,5_detail_place,-2.0,-3.9,-,-,-,20079,same placement with the repair's price of speed at 20; see grade_1250.rst
+grade_place_scan_en,hornbill_occ_1250,2026-12-23,5_detail_place,-36.5,-,-,-,-,20136,grade flow; scan_en at half the period made the repair give up (RSZ-9960); TNS not kept; see grade_1250.rst
+grade_pins_free,hornbill_occ_1250,2026-12-23,6_final,33.2 (flow),0,12.8 (flow),0,0,-,floorplan check failed on 5 read-mux cells; 277 pins differed from release 1.0's abstract; see grade_1250.rst
+grade_signoff_1,hornbill_occ_1250,2026-12-23,signoff,38.3,0,4.8,0,0,-,pins from release 1.0; whole sign-off PASS; RVT hold buffers at 159 SRAM inputs; see grade_1250.rst
+grade_signoff_2,hornbill_occ_1250,2026-12-23,signoff,38.7,0,10.8,0,0,-,SLVT hold buffers at the SRAM pins; ECO floor 8 ps; whole sign-off PASS; see grade_1250.rst
+grade_route_margin,hornbill_occ_1250,2026-12-23,6_final,34.7 (flow),0,14.5 (flow),0,0,-,hold repaired to 15 ps on global routes: 7.0 ps routed before the ECO; dropped; see grade_1250.rst
+grade_signoff,hornbill_occ_1250,2026-12-23,signoff,46.7,0,15.0,0,0,20586,SLVT hold buffers over the SRAM input cones; ECO floor 10 ps; whole sign-off PASS (29 passed); 54135 cells; SLVT 14.91%; see grade_1250.rst
