@@ -4,15 +4,17 @@ Hornbill-OCC integration notes
 Hornbill-OCC is delivered as one hard macro for the NPU top. This note lists
 what the top needs to place it, connect it and time it. The behaviour at the
 ports is in the interface document (Hornbill-OCC interface), and the figures
-below come from the routed layout of release 1.0 (run ``release_1.0`` in
-``runs/``).
+below come from the routed layout of the 1.125 GHz design, which is the
+same in releases 1.0 and 1.1 (run ``release_1.0`` in ``runs/``). The
+1.25 GHz speed grade fits the same slot; what differs for it is in the last
+section.
 
 Views
 -----
 
 ``make views`` builds the hand-off views from the routed layout into
 ``build/views``, and ``make signoff`` packs them with the constraints and
-the sign-off record into ``build/handoff/hornbill_occ_1.0``, with a
+the sign-off record into ``build/handoff/hornbill_occ_1.1``, with a
 ``SHA256SUMS`` list and the commit they were built from.
 
 =================================  ==========================================
@@ -147,3 +149,65 @@ unit and the clock gates' duty are in the power record (``runs/power.rst``).
 The workload's activity has no cell delays, and a timed run of the routed
 netlist showed the lanes' and accumulators' nets toggling about 1.5 times
 as often with delays, roughly 1.3 mW more.
+
+Speed grade at 1.25 GHz
+-----------------------
+
+The grade ``hornbill_occ_1250`` is the same RTL closed at 800 ps. ``make
+GRADE=1250 views`` builds its views into ``build/1250/views``, and ``make
+signoff`` packs them into ``build/1250/handoff/hornbill_occ_1250_1.1``.
+Its committed copies are in ``tools/views/1250`` and
+``constraints/handoff/1250`` (``hornbill_occ_1250_MODE_CORNER.sdc``). The
+figures here come from run ``grade_signoff`` (the grade's run record);
+those of power and drop are estimates for the reasons given above.
+
+What stays the same: the die (237.114 x 149.850 um), the macro places and
+orientations, and every pin's layer and rectangle. The grade's abstract
+equals release 1.0's but for the router's stamp in its first line, and
+``make GRADE=1250 views`` compares the two. The port names, supplies,
+reset, scan chains' pins, result latency in cycles and the outside
+budgets in ps are those of the 1.125 GHz design. The macro name is
+``hornbill_occ`` in both, so a top holds one grade at a time.
+
+What differs:
+
+================================  ===================  ===================
+Figure                            1.125 GHz            1.25 GHz
+================================  ===================  ===================
+Period in function mode           889 ps               800 ps
+``rst_n``, ``scan_*`` outside     444.5 ps             400 ps (half the
+budget in function mode                                period)
+Clock insertion, mean, SS / FF    237.7 / 146.4 ps     235.9 / 146.3 ps
+Register clock arrival of the     217.61 / 257.64 ps   215.52 / 256.27 ps
+hand-off SDC at SS, early / late
+The same at FF                    135.12 / 157.69 ps   135.53 / 157.05 ps
+Clock skew at the registers, SS   21.6 ps              16.8 ps
+Setup slack, SS                   +40.1 ps             +46.7 ps
+Hold slack, FF                    +12.7 ps             +15.0 ps
+Worst output setup slack, SS      +155.6 ps            +123.7 ps
+                                  (``scan_out[1]``)    (``qry_ready``)
+Worst output hold slack, FF       +49.5 ps             +56.8 ps
+Power at TT on the workload       62.20 mW             68.57 mW
+Static drop, VDD / VSS            1.28% / 1.93%        1.73% / 2.29%
+Cells, SLVT share                 50,111, 6.27%        54,135, 14.91%
+================================  ===================  ===================
+
+The clock insertion and skew of both columns are those of the project's
+clock report on the final layout (``build/flow/reports`` and
+``build/1250/flow/reports``). In the timing models the grade's
+clock-to-output arcs and input checks differ from release 1.0's, since
+the logic behind each port was resized: at 20 ps transition and 10 fF,
+``qry_ready`` is 514.3 ps from the clock pin at SS (494.5 ps in 1.0) and
+``tex_valid``'s setup 28.3 ps (131.2 ps). A top that swaps grades must
+read the grade's own models and SDC files. The drop stays within the
+3% budget with 0.7% left on VSS.
+
+Hold at FF keeps 15.0 ps inside the grade, so a top timed flat can lose
+the 4 to 6 ps that flat timing has read worse than a block alone and still
+pass. In scan shift mode OpenSTA leaves registers behind a clock gate
+untimed, because the gate's test enable is held at 1; in the grade the
+first flop of chain 4 is such a register, so the shift-mode SDC files time
+517 of the 518 ports of the function mode's list, and ``scan_in[4]`` has
+no path in OpenSTA there. The sign-off times those registers, and its
+shift-mode hold at FF is +15.0 ps.
+

@@ -4,104 +4,161 @@ Hornbill-OCC is the tri-plane occupancy decoder of the perception NPU. Each
 voxel query samples the top, front and side feature planes bilinearly, sums
 the samples into a 16-channel INT8 feature, runs a 16-16-16 MLP on 32 INT8
 MAC lanes and returns the class with the highest logit. It is one flat ASAP7
-hard macro at 1.125 GHz with nine SRAM macros (eight 256 x 128 tile banks in
-two ping-pong buffers, one 64 x 256 weight memory).
+hard macro with nine SRAM macros (eight 256 x 128 tile banks in two
+ping-pong buffers, one 64 x 256 weight memory), in two speed grades that
+fit the same slot: `hornbill_occ` at 1.125 GHz (889 ps) and
+`hornbill_occ_1250` at 1.25 GHz (800 ps), built from the same RTL,
+testbench, floorplan, die, macro places and pins.
 
-![Routed layout](doc/layout_routed.png)
+![Routed layout, 1.125 GHz](doc/layout_routed.png)
 
-The routed layout: the eight tile banks stand along the north edge as
-facing pairs, with the packet front end and loader in the middle channel,
-and the weight memory sits in the south-east corner.
+The routed layout of the 1.125 GHz design: the eight tile banks stand along
+the north edge as facing pairs, with the packet front end and loader in the
+middle channel, and the weight memory sits in the south-east corner. The
+1.25 GHz grade ([picture](doc/layout_routed_1250.png)) has the same
+floorplan.
 
-## Release 1.0
+## Release 1.1
 
-Status: **signed off.** Release 1.0 is commit 937bf4f. `make signoff`
-from a clean checkout of that commit rebuilt the design to the GDS and the
-hand-off views and gave SIGNOFF PASS in both modes at SS, TT and FF, the
-release bars (`signoff run --release`) passed too, and the project's own
-checks passed (run `release_1.0`, [runs/release.rst](runs/release.rst)).
-The hand-off package is `build/handoff/hornbill_occ_1.0`, which
-`make signoff` fills with the GDS, LEF, SS and FF timing models, netlist,
-SPEF, the SDC of each mode and corner, the interface and integration notes
-and the sign-off record, with a checksum list. The integration notes are in
+Release 1.1 adds the 1.25 GHz grade as a second sign-off configuration and
+keeps the 1.125 GHz layout of release 1.0 (commit 937bf4f): its final DEF
+is equal byte for byte. The release is the commit whose clean-checkout
+`make signoff` is recorded in [runs/release.rst](runs/release.rst); until
+that run has passed, the figures below are those of the working-folder
+runs `grade_signoff` and `release_1.0`.
+
+| Configuration | Status | Hand-off package |
+|---|---|---|
+| `hornbill_occ`, 1.125 GHz | signed off in release 1.0 (SIGNOFF PASS, release bars, own checks); the same layout | `build/handoff/hornbill_occ_1.1` |
+| `hornbill_occ_1250`, 1.25 GHz | SIGNOFF PASS in run `grade_signoff`; release bars not yet run | `build/1250/handoff/hornbill_occ_1250_1.1` |
+
+Each package holds the GDS, LEF, SS and FF timing models, netlist, SPEF,
+the SDC of each mode and corner, the interface and integration notes and
+the sign-off record, with a checksum list. The integration notes, with
+what differs for the 1.25 GHz grade, are in
 [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-Every figure comes from run `release_1.0` unless another run is named.
+Every figure of the 1.25 GHz column comes from run `grade_signoff` and of
+the 1.125 GHz column from run `release_1.0` (the sign-off command's report
+of each configuration, or the project's check named), unless another run
+is named.
 
-| Target | Required | Measured | Run |
+| Target | Required | 1.125 GHz | 1.25 GHz |
 |---|---|---|---|
-| Clock, function mode | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | setup WNS +40.1 ps, TNS 0 | `release_1.0` |
-| Hold | SS and FF, 8 ps uncertainty | +34.6 ps at SS, +12.7 ps at FF | `release_1.0` |
-| Scan shift mode | 100 MHz | setup +4.71 ns at SS, hold as in function mode | `release_1.0` |
-| Query interval | ceil(512/LANES) = 16 cycles at 32 lanes | 16.00 cycles | bench `+test=workload` |
-| Workload length | at least 2,000 queries | 2,048 | bench `+test=workload` |
-| LANES | 24 to 32, nearest 50,000 placed cells | 32 | `runs/sizing.rst` |
-| Placed cells | about 50,000 | 50,111 | `release_1.0` |
-| SLVT share | at most 32% of cells | 6.3% of the final netlist (16.6% after synthesis) | `release_1.0` |
-| Utilization at floorplan | 56% | 56.0% (59.9% routed) | `release_1.0` |
-| Outline | rectangle about 1.6:1, long side east-west; die area at most 35,532 um2 | die 237.114 x 149.850 um (1.58:1), 35,531.5 um2 | `release_1.0` |
-| Routing | signals M1 to M7, supply M8 and M9 | 0 router violations, 0 overflow | `release_1.0` |
-| Static IR drop | 3% per rail | 1.28% on VDD, 1.93% on VSS (estimate) | `release_1.0` |
-| Clock | skew, port registers near the mean | skew 22.6 ps, port registers within 11.3 ps of the mean | `release_1.0` |
-| DRC and LVS | no error class beyond a stock block's | pass | `release_1.0` |
-| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | `release_1.0` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `release_1.0` |
-| Hand-off views | rebuilt views equal the committed ones | LEF, SS and FF models and four SDC files equal | `release_1.0` |
+| Clock, function mode | 889 or 800 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | setup +40.1 ps, TNS 0 | setup +46.7 ps, TNS 0 |
+| Hold | SS and FF, 8 ps uncertainty | +34.6 ps at SS, +12.7 ps at FF | +35.5 ps at SS, +15.0 ps at FF |
+| Scan shift mode | 100 MHz | register setup +4.7273 ns, output setup +4.711 ns at SS | register setup +4.7227 ns, output setup +4.7318 ns at SS |
+| Query interval | ceil(512/LANES) = 16 cycles at 32 lanes | 16 cycles | 16 cycles |
+| Workload length | at least 2,000 queries | 2,048 | 2,048 |
+| LANES | 24 to 32, nearest 50,000 placed cells | 32 (`runs/sizing.rst`) | 32 |
+| Placed cells | about 50,000 | 50,111 | 54,135 |
+| SLVT share of the final netlist | at most 32% of cells | 6.27% (16.6% after synthesis) | 14.91% (21.4% after synthesis) |
+| Utilization at floorplan | 56% | 56.0% of the core for the synthesized cells and macros, 56.4% with the tap cells (the floorplan check's count) | the same floorplan: 56.0% and 56.4% |
+| Outline | rectangle about 1.6:1, long side east-west; die area at most 35,532 um2 | die 237.114 x 149.850 um (1.58:1), 35,531.5 um2 | the same die, macro places and pins |
+| Routing | signals M1 to M7, supply M8 and M9 | 0 router violations, 0 overflow | 0 router violations, 0 overflow |
+| Static IR drop | 3% per rail | 1.28% on VDD, 1.93% on VSS (estimate) | 1.73% on VDD, 2.29% on VSS (estimate) |
+| Clock | skew, port registers near the mean | skew 22.6 ps, port registers within 11.3 ps of the mean | skew 17.5 ps, port registers within 8.1 ps of the mean |
+| DRC and LVS | no error class beyond a stock block's | pass | pass |
+| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | the same bench: 100%, 99.6% |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
+| Hand-off views | rebuilt views equal the committed ones | LEF, SS and FF models and four SDC files equal | the same, and the LEF's size and pins equal 1.0's |
 
-Other figures of the release:
+The clock row gives the sign-off's `clock_skew_ns` and `port_skew_ns`
+figures. The scan shift row gives the sign-off's `setup/shift/SS` and
+`output_setup/shift/SS` items; release 1.0's README gave only the lower of
+the two (+4.71 ns). The two utilization figures count different things:
+the floorplan stage divides the synthesized cells and macros by the core
+area, and the floorplan check adds the tap cells.
 
-| Figure | Value | Source |
-|---|---|---|
-| Result latency, `res_ready` high, no configuration in flight | 64 cycles into an empty block, 63 to 127 in all, 127 in a sustained stream | interface document, Latency; checked by the bench |
-| Power at TT on the workload | 62.2 mW (estimate), 35.9 mW of it in the SRAM macros | [runs/power.rst](runs/power.rst) |
-| Lane glitch activity | 1.45 times the zero-delay toggles (accumulators 1.51), not in the power figure | `make glitch`, [runs/power.rst](runs/power.rst) |
-| Hand-off SDC | 520 port slacks in each mode and corner equal to the signed-off constraints' | `make views`, [runs/handoff_sdc.rst](runs/handoff_sdc.rst) |
+Other figures:
+
+| Figure | 1.125 GHz | 1.25 GHz | Source |
+|---|---|---|---|
+| Result latency, `res_ready` high, no configuration in flight | 64 cycles into an empty block, 63 to 127 in all, 127 in a sustained stream | the same in cycles | interface document, Latency; checked by the bench |
+| Power at TT on the workload | 62.2 mW (estimate), 35.9 mW of it in the SRAM macros | 68.6 mW (estimate), 37.8 mW in the SRAM macros | [runs/power.rst](runs/power.rst), [runs/grade_1250.rst](runs/grade_1250.rst) |
+| Standard-cell leakage at TT | 0.059 mW | 0.095 mW, of which SLVT 0.080 mW | `make power_by_unit` |
+| Worst SRAM input, setup at SS and hold at FF | +158.8 ps, +14.4 ps (estimate) | +92.9 ps, +23.2 ps (estimate) | `make sram_paths` |
+| Lane glitch activity | 1.45 times the zero-delay toggles (accumulators 1.51), not in the power figure | not measured | `make glitch`, [runs/power.rst](runs/power.rst) |
+| Hand-off SDC | 520 port slacks in each mode and corner equal the signed-off constraints' | 520 in function mode, 518 in shift mode (below) | `make views`, [runs/handoff_sdc.rst](runs/handoff_sdc.rst) |
 
 Power and the IR drop rest on the macros' typical-only Liberty views and
 their fixed powers, and the SRAM timing on the typical view with a 10%
 derate, so those figures are estimates.
 
-The RTL was frozen at commit a872eb0. One assertion (`a_single_pending`,
-design review G-1) was added since, and synthesis gives the same netlist
-byte for byte. The outline that 56% utilization gave is fixed in
-`flow/settings.tcl` and is a goal of the locked limits:
+The RTL was frozen at commit a872eb0 and serves both grades. One assertion
+(`a_single_pending`, design review G-1) was added since, and synthesis
+gives the same netlist byte for byte. The outline that 56% utilization gave
+is fixed in `flow/settings.tcl` and is a goal of both locked limits:
 
 | Outline | Width (um) | Height (um) | Area (um2) |
 |---|---|---|---|
 | Die | 237.114 | 149.850 | 35,531.5 |
 | Core | 232.794 | 145.530 | 33,878.5 |
 
+## The 1.25 GHz grade
+
+The grade is `signoff/hornbill_occ_1250.toml`, which includes the locked
+`signoff/hornbill_occ_1250.limits.toml` (the 1.125 GHz limits with the
+function period at 0.800 ns). Its mode SDC files are in `constraints/1250`
+(only the period differs; the stream budgets are the same in ps), its
+settings by stage in `flow/settings_1250.tcl`, read after
+`flow/settings.tcl`, and its build in `build/1250`. The closure plan is in
+the specification (Speed grade at 1.25 GHz), the review findings DR-9 to
+DR-11 in [doc/design_review.rst](doc/design_review.rst), and the runs that
+decided it in [runs/grade_1250.rst](runs/grade_1250.rst). In short: the
+repair's price of speed rises to 20, `scan_en` gets the whole period in the
+flow SDC, the floorplan takes release 1.0's pins, the read-mux cells stay
+in their channels, the SRAM launch flops are LVT, every hold buffer on an
+SRAM input path is the smallest SLVT buffer, and the ECO's hold floor is
+10 ps.
+
 ## Closed and open
 
-Closed in this release: timing, layout, IR drop, equivalence, crossings and
+Closed for both configurations: timing, layout, IR drop, crossings and
 function sign-off in both modes; the outline goal; self-contained hand-off
 constraints; views under the sign-off's rebuilt check; the result latency
-in the interface and the bench; the power record.
+in the interface and the bench; the power record. Closed for the grade
+besides: the same slot as release 1.0 (size and every pin, checked by
+`scripts/compare_lef_pins.py`, which fails on a moved pin in
+`tests/cases/lef_pin_moved.sh`).
+
+Equivalence: the final netlist of each configuration is proved equal to its
+synthesized netlist (the `equiv` check). Against the RTL (the `rtl` check)
+the proof is not complete: 663 of 26,657 compare points, the blend's
+products, rest on 20,000 random cycles in each of 64 runs with no
+difference, not on a proof.
 
 Left open or noted:
 
 - The locked limits plan 100,000 cells for the size check, twice the
   50,000 that the requirements give as the estimate. It passes and is not
   listed as pending, since nothing fails under it.
+- The grade has 54,135 placed cells, 8% over the estimate of about 50,000;
+  1,968 of them are the hold buffers of its ECO.
 - The mutant at `rtl/hb_mlp.sv:209` survives. It changes only clock gating
   and hidden-register loads in idle slots, and no test at the ports can show
   it ([runs/mutants.rst](runs/mutants.rst)). The RTL's own assertion catches
   it, but the mutants check leaves assertions out. The mutants were drawn
   with the default seed only.
 - The same-word merge of the gather can never fire (design review G-1). It
-  is kept as the requirements describe it, and an assertion now watches the
+  is kept as the requirements describe it, and an assertion watches the
   condition in every bench run.
 - The timing models keep the block's 5% OCV derate in their arcs, so a top
   that derates every cell must leave this block out.
+- In scan shift mode OpenSTA leaves registers behind a clock gate untimed.
+  In the grade the first flop of chain 4 is one, so `scan_in[4]` has no
+  path in the grade's shift-mode hand-off check (518 of 520 port slacks
+  compared); the sign-off times it.
 - The sign-off command's DRC ran on 72 of its 360 windows. The flow's own
   `make lvs` was not used.
 - The four-state simulator warns "unique case: no item matches" in
   `hb_tex_rx` at the first two edges, before reset; no check fires.
-- The lanes' glitch power is estimated at about 1.3 mW from the toggle
-  ratio and was not run through the power analysis.
-- No top has read the views or the hand-off SDC.
+- The lanes' glitch power is estimated at about 1.3 mW at 1.125 GHz from
+  the toggle ratio and was not run through the power analysis; the grade's
+  was not measured.
+- No top has read the views or the hand-off SDC of either grade.
 
 ## Using the repository
 
@@ -114,17 +171,25 @@ It runs the reference model's tests, the sign-off command's function checks
 through detailed placement, an equivalence proof of the placed netlist
 against the RTL, the early sign-off of the placed design (constraints and
 taps in both modes and every corner), and the floorplan check with a case
-that must fail.
+that must fail, all for the 1.125 GHz design; then, for the 1.25 GHz
+grade, its synthesis, its flow through detailed placement, the equivalence
+proof of its placed netlist and its early sign-off.
 
-`make final` continues through the clock tree, routing, the ECO stage and
-the finish to `build/flow/6_final.def` and the merged GDS. `make views`
-builds the hand-off views and checks the hand-off SDC. `make signoff`
-rebuilds everything from a clean checkout, runs the whole sign-off and the
-project's own checks (scan shift through every chain, the four-state reset
-check, the SLVT share, utilization, clock skew and insertion delay), prints
-the power by unit and packs the hand-off. `make glitch` runs the timed
-netlist simulation of the power record. Each stage keeps a database in
-`build/flow` and reruns only when the content of its inputs changes.
+Every target takes `GRADE=1250` to work on the 1.25 GHz grade in
+`build/1250`; without it a target works on the 1.125 GHz design in
+`build`. `make final` continues through the clock tree, routing, the ECO
+stage and the finish to `build/flow/6_final.def` and the merged GDS.
+`make views` builds the hand-off views and checks the hand-off SDC (and,
+for the grade, compares its abstract with release 1.0's). `make signoff`
+rebuilds both configurations from a clean checkout, one after the other,
+and for each runs the whole sign-off, the project's own checks (scan shift
+through every chain, the four-state reset check, the SLVT share, the
+floorplan check, the views' failure cases, clock skew and insertion delay),
+the power by unit, the SRAM input paths and the release bars (`signoff run
+--release`), and packs the hand-off. `make glitch` runs the timed netlist
+simulation of the power record (1.125 GHz only). Each stage keeps a
+database in the build folder and reruns only when the content of its
+inputs changes.
 
 The tools needed are the installed sign-off command (`signoff`), the
 synthesis, layout, simulation and equivalence tools described in
@@ -137,9 +202,9 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `rtl/` | SystemVerilog, one module per file; `hb_pkg` sets `LANES` |
 | `tb/` | The self-checking testbench, the reset, scan and timed-netlist benches, macro and clock-gate models |
 | `model/`, `tests/` | The Python reference model, its tests and the generated vectors |
-| `constraints/` | SDC for the `func` and `shift` modes and for the layout flow; `handoff/` holds the generated hand-off SDC |
-| `flow/`, `scripts/` | One script per layout stage, the checks, reports and pictures |
-| `tools/` | Tool commands, the synthesis script, the tools' versions and the committed views |
-| `signoff/` | Sign-off configuration, the locked limits and open items |
+| `constraints/` | SDC for the `func` and `shift` modes and for the layout flow; `1250/` holds the grade's; `handoff/` holds the generated hand-off SDC (`handoff/1250/` the grade's) |
+| `flow/`, `scripts/` | One script per layout stage, the settings by stage (`settings_1250.tcl` for the grade), the checks, reports and pictures |
+| `tools/` | Tool commands, the synthesis script, the tools' versions and the committed views (`views/1250/` the grade's) |
+| `signoff/` | Sign-off configurations of both grades, the locked limits and open items |
 | `doc/` | Specification, interface, clocking, design review and integration notes |
 | `runs/` | Run table and records |
