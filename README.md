@@ -55,7 +55,7 @@ is named.
 | LANES | 24 to 32, nearest 50,000 placed cells | 32 (`runs/sizing.rst`) | 32 |
 | Placed cells | about 50,000 | 50,111 | 54,135 |
 | SLVT share of the final netlist | at most 32% of cells | 6.27% (16.6% after synthesis) | 14.91% (21.4% after synthesis) |
-| Utilization at floorplan | 56% | 56.0% of the core for the synthesized cells and macros, 56.4% with the tap cells (the floorplan check's count) | the same floorplan: 56.0% and 56.4% |
+| Utilization at floorplan | 56% | 56.0% of the core for the synthesized cells and macros, 56.4% with the tap cells (the floorplan check's count) | the same core: 56.3% and 56.6% (the grade's synthesized cells take 6,268 um2 against 6,171.5) |
 | Outline | rectangle about 1.6:1, long side east-west; die area at most 35,532 um2 | die 237.114 x 149.850 um (1.58:1), 35,531.5 um2 | the same die, macro places and pins |
 | Routing | signals M1 to M7, supply M8 and M9 | 0 router violations, 0 overflow | 0 router violations, 0 overflow |
 | Static IR drop | 3% per rail | 1.28% on VDD, 1.93% on VSS (estimate) | 1.73% on VDD, 2.29% on VSS (estimate) |
