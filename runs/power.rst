@@ -203,3 +203,12 @@ glitch figures were not fed back into a power analysis. The glitch ratios
 come from the reference vectors at TT, not from the workload, and no other
 corner was run. The unit split rests on cell names and connectivity, and a
 buffer that serves several units stays unattributed rather than shared out.
+
+The 1.25 GHz grade
+------------------
+
+The grade's power, split the same way, stands beside this one in the
+grade's run record (Speed grade at 1.25 GHz: run record, Power by unit):
+68.57 mW at TT on the same workload at 800 ps (run ``grade_signoff``, an
+estimate for the same reasons), 10.2% more, with the standard cells'
+leakage split by threshold flavour. Its glitch activity was not measured.
