@@ -158,8 +158,9 @@ GRADE=1250 views`` builds its views into ``build/1250/views``, and ``make
 signoff`` packs them into ``build/1250/handoff/hornbill_occ_1250_1.1``.
 Its committed copies are in ``tools/views/1250`` and
 ``constraints/handoff/1250`` (``hornbill_occ_1250_MODE_CORNER.sdc``). The
-figures here come from run ``grade_signoff`` (the grade's run record);
-those of power and drop are estimates for the reasons given above.
+figures here come from run ``grade_signoff`` (the grade's run record),
+whose layout run ``release_1.1`` rebuilt unchanged; those of power and
+drop are estimates for the reasons given above.
 
 What stays the same: the die (237.114 x 149.850 um), the macro places and
 orientations, and every pin's layer and rectangle. The grade's abstract

@@ -9,7 +9,7 @@ scan_out_fix,hornbill_occ,2026-12-23,6_final,34.1,0,13.0,0,0,20292,scan outputs'
 signoff_pass,hornbill_occ,2026-12-23,signoff,40.1,0,12.7,0,0,20292,whole sign-off PASS in both modes at SS TT FF; IR 1.93%; see signoff_first_pass.rst
 clean_checkout,hornbill_occ,2026-12-23,signoff,40.1,0,12.7,0,0,20292,make signoff from a clean checkout of 8cf6c0b: SIGNOFF PASS and own checks pass; see signoff_clean_checkout.rst
 closure,hornbill_occ,2026-12-23,signoff,40.1,0,12.7,0,0,20292,whole sign-off of 965468b in the working folder under the outline goal with committed views: SIGNOFF PASS (30 passed; rebuilt 7 of 7; goals 5 of 5)
-release_1.0,hornbill_occ,2026-12-23,signoff,40.1,0,12.7,0,0,20292,make signoff from a clean checkout of 937bf4f: SIGNOFF PASS and own checks pass; release bars pass; hand-off package; see release.rst
+release_1.0,hornbill_occ,2026-12-23,signoff,40.1,0,12.7,0,0,20292,make signoff from a clean checkout of 937bf4f: SIGNOFF PASS and own checks pass; release bars pass; hand-off package; see release_1.0.rst
 grade_trial_default,hornbill_occ_1250,2026-12-23,5_detail_place,-43.6,-2164.5,-,-,-,20144,synthesis at 800 ps with release 1.0's settings; the lanes' multipliers bind; repair stopped by its price of speed; see grade_1250.rst
 grade_trial_price,hornbill_occ_1250,2026-12-23,5_detail_place,-2.0,-3.9,-,-,-,20079,same placement with the repair's price of speed at 20; see grade_1250.rst
 grade_place_scan_en,hornbill_occ_1250,2026-12-23,5_detail_place,-36.5,-,-,-,-,20136,grade flow; scan_en at half the period made the repair give up (RSZ-9960); TNS not kept; see grade_1250.rst
@@ -18,3 +18,5 @@ grade_signoff_1,hornbill_occ_1250,2026-12-23,signoff,38.3,0,4.8,0,0,-,pins from 
 grade_signoff_2,hornbill_occ_1250,2026-12-23,signoff,38.7,0,10.8,0,0,-,SLVT hold buffers at the SRAM pins; ECO floor 8 ps; whole sign-off PASS; see grade_1250.rst
 grade_route_margin,hornbill_occ_1250,2026-12-23,6_final,34.7 (flow),0,14.5 (flow),0,0,-,hold repaired to 15 ps on global routes: 7.0 ps routed before the ECO; dropped; see grade_1250.rst
 grade_signoff,hornbill_occ_1250,2026-12-23,signoff,46.7,0,15.0,0,0,20586,SLVT hold buffers over the SRAM input cones; ECO floor 10 ps; whole sign-off PASS (29 passed); 54135 cells; SLVT 14.91%; see grade_1250.rst
+release_1.1,hornbill_occ,2026-12-23,signoff,40.1,0,12.7,0,0,20292,make signoff from a clean checkout of 40d727b: SIGNOFF PASS (30 passed); release bars pass; own checks pass; final DEF equal to release 1.0's; see release.rst
+release_1.1,hornbill_occ_1250,2026-12-23,signoff,46.7,0,15.0,0,0,20586,make signoff from a clean checkout of 40d727b: SIGNOFF PASS (30 passed); release bars pass; own checks pass; final DEF equal to grade_signoff's; see release.rst

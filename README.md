@@ -20,17 +20,18 @@ floorplan.
 
 ## Release 1.1
 
-Release 1.1 adds the 1.25 GHz grade as a second sign-off configuration and
-keeps the 1.125 GHz layout of release 1.0 (commit 937bf4f): its final DEF
-is equal byte for byte. The release is the commit whose clean-checkout
-`make signoff` is recorded in [runs/release.rst](runs/release.rst); until
-that run has passed, the figures below are those of the working-folder
-runs `grade_signoff` and `release_1.0`.
+Release 1.1 is commit 40d727b. It adds the 1.25 GHz grade as a second
+sign-off configuration and keeps the 1.125 GHz layout of release 1.0
+(commit 937bf4f): its final DEF is equal byte for byte. `make signoff`
+from a clean checkout of that commit rebuilt both configurations to the
+GDS and the hand-off views, ran both whole sign-offs, the project's own
+checks on each and the release bars on each, in 51 minutes (run
+`release_1.1`, [runs/release.rst](runs/release.rst)).
 
 | Configuration | Status | Hand-off package |
 |---|---|---|
-| `hornbill_occ`, 1.125 GHz | signed off in release 1.0 (SIGNOFF PASS, release bars, own checks); the same layout | `build/handoff/hornbill_occ_1.1` |
-| `hornbill_occ_1250`, 1.25 GHz | SIGNOFF PASS in run `grade_signoff`; release bars not yet run | `build/1250/handoff/hornbill_occ_1250_1.1` |
+| `hornbill_occ`, 1.125 GHz | **signed off**: SIGNOFF PASS (30 passed), release bars pass, own checks pass | `build/handoff/hornbill_occ_1.1` |
+| `hornbill_occ_1250`, 1.25 GHz | **signed off**: SIGNOFF PASS (30 passed), release bars pass, own checks pass | `build/1250/handoff/hornbill_occ_1250_1.1` |
 
 Each package holds the GDS, LEF, SS and FF timing models, netlist, SPEF,
 the SDC of each mode and corner, the interface and integration notes and
@@ -40,10 +41,11 @@ what differs for the 1.25 GHz grade, are in
 
 ## Targets and results
 
-Every figure of the 1.25 GHz column comes from run `grade_signoff` and of
-the 1.125 GHz column from run `release_1.0` (the sign-off command's report
-of each configuration, or the project's check named), unless another run
-is named.
+Every figure comes from run `release_1.1` (the sign-off command's report of
+each configuration, or the project's check or script named) unless another
+run is named. Its 1.125 GHz figures equal those of run `release_1.0`, and
+its 1.25 GHz figures those of the working-folder run `grade_signoff`, since
+the final DEFs are the same.
 
 | Target | Required | 1.125 GHz | 1.25 GHz |
 |---|---|---|---|
@@ -126,9 +128,10 @@ besides: the same slot as release 1.0 (size and every pin, checked by
 
 Equivalence: the final netlist of each configuration is proved equal to its
 synthesized netlist (the `equiv` check). Against the RTL (the `rtl` check)
-the proof is not complete: 663 of 26,657 compare points, the blend's
-products, rest on 20,000 random cycles in each of 64 runs with no
-difference, not on a proof.
+the proof is not complete: 663 (1.125 GHz) and 664 (1.25 GHz) of 26,657
+compare points, the blend's products, rest on 20,000 random cycles in each
+of 64 runs with no difference, not on a proof. Equivalence with the RTL is
+therefore not listed as closed.
 
 Left open or noted:
 
