@@ -3,7 +3,8 @@
 # Variables:
 #   SLOW_LIBS, FAST_LIBS   ASAP7 Liberty at SS and FF, LVT, RVT and SLVT
 #   MACRO_LIBS             Liberty of the two SRAM macros (typical view only)
-#   RTL_SOURCES            the package first, then every other rtl/*.sv
+#   RTL_DIR, TB_DIR        the RTL and testbench folders (default rtl/ and tb/)
+#   RTL_SOURCES            the package first, then every other RTL file
 #   BUILD                  the configuration's build folder (default build/)
 #   SYNTH_SDC              the configuration's function-mode SDC
 #   SYNTH_NETLIST          $(BUILD)/synth/hornbill_occ.v
@@ -33,8 +34,11 @@ SLOW_LIBS := $(call asap7_corner,SS)
 FAST_LIBS := $(call asap7_corner,FF)
 MACRO_LIBS := $(ASAP7_LIB_DIR)/fakeram_256x128.lib $(ASAP7_LIB_DIR)/fakeram7_64x256.lib
 
-RTL_SOURCES := $(TOOLS_ROOT)/rtl/hb_pkg.sv \
-  $(filter-out %/hb_pkg.sv,$(sort $(wildcard $(TOOLS_ROOT)/rtl/*.sv)))
+# A patched copy has the released file names, so the list follows rtl/.
+RTL_DIR ?= $(TOOLS_ROOT)/rtl
+TB_DIR ?= $(TOOLS_ROOT)/tb
+RTL_SOURCES := $(RTL_DIR)/hb_pkg.sv \
+  $(addprefix $(RTL_DIR)/,$(filter-out hb_pkg.sv,$(sort $(notdir $(wildcard $(TOOLS_ROOT)/rtl/*.sv)))))
 
 # place and route, simulation
 PNR := laypnr -threads $(TOOL_THREADS) -no_init -no_splash -exit
@@ -107,7 +111,7 @@ equiv: $(EQUIV_NETLIST)
 
 # four-state reset check: the controls are known from the edge at which a
 # one-cycle reset has acted, starting from unknown registers and memories
-RESET_CHECK_SOURCES := $(RTL_SOURCES) $(addprefix $(TOOLS_ROOT)/tb/,models/kit_cells.sv \
+RESET_CHECK_SOURCES := $(RTL_SOURCES) $(addprefix $(TB_DIR)/,models/kit_cells.sv \
   models/fakeram_256x128.sv models/fakeram7_64x256.sv hb_tb_model_pkg.sv hornbill_occ_reset_tb.sv)
 
 .PHONY: reset_check
