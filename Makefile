@@ -22,6 +22,30 @@ CONSTRAINTS_DIR := $(ROOT)/constraints/$(GRADE)
 GRADE_SETTINGS := $(ROOT)/flow/settings_$(GRADE).tcl
 endif
 export FLOW_GRADE_SETTINGS := $(GRADE_SETTINGS)
+# The constraints of a configuration are named after its layout's own.
+MODE_CONFIG := $(CONFIG)
+
+# Functional ECO
+#
+# ECO=eco1 builds functional ECO 1 on the signed-off layout of the
+# configuration that GRADE selects, as signoff/CONFIG_eco1.toml in
+# BUILD/eco1. The released RTL, testbench, model and vectors stay as they
+# are: make copies them to build/eco1/src and applies the patches in eco/
+# to the copy. The ECO's synthesis reads the patched RTL, and its layout
+# stages start from the base's final database.
+ECO :=
+ifneq ($(ECO),)
+BASE_BUILD := $(BUILD)
+CONFIG := $(CONFIG)_$(ECO)
+BUILD := $(BASE_BUILD)/$(ECO)
+export ECO_BASE_DIR := $(BASE_BUILD)/flow
+endif
+ECO_SOURCE_DIR := $(ROOT)/build/eco1/src
+ECO_PATCHES := $(sort $(wildcard $(ROOT)/eco/*.patch))
+ifneq ($(ECO),)
+RTL_DIR := $(ECO_SOURCE_DIR)/rtl
+TB_DIR := $(ECO_SOURCE_DIR)/tb
+endif
 # Release 1.0's committed abstract, whose pins a speed grade's floorplan
 # takes (pin_reference in its settings)
 RELEASE_LEF := $(ROOT)/tools/views/hornbill_occ.lef
@@ -32,8 +56,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 # still wins.
 export FLOW_DIR := $(BUILD)/flow
 export NETLIST := $(BUILD)/synth/hornbill_occ.v
-export FLOW_SDC := $(CONSTRAINTS_DIR)/$(CONFIG)_flow.sdc
-SYNTH_SDC := $(CONSTRAINTS_DIR)/$(CONFIG)_func.sdc
+export FLOW_SDC := $(CONSTRAINTS_DIR)/$(MODE_CONFIG)_flow.sdc
+SYNTH_SDC := $(CONSTRAINTS_DIR)/$(MODE_CONFIG)_func.sdc
 # the function-mode period in ps, as the configuration's mode SDC sets it
 FUNC_PERIOD_PS := $(shell sed -n 's/^set clock_period \([0-9]*\)$$/\1/p' $(SYNTH_SDC))
 
@@ -59,7 +83,7 @@ model_tests:
 	cd $(ROOT) && PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 
 # lock, design, bench, coverage and mutants need only the sources
-signoff_function:
+signoff_function: $(if $(ECO),eco_sources)
 	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # constraints and taps on the placed design, in every mode and corner
@@ -99,6 +123,7 @@ $(FLOW_DIR)/$(1).stamp: $(2) FORCE
 	fi
 endef
 
+ifeq ($(ECO),)
 $(eval $(call flow_stage,1_floorplan,$(NETLIST) $(FLOW_CONSTRAINTS) $(PIN_REFERENCE)))
 $(eval $(call flow_stage,2_power_grid,$(FLOW_DIR)/1_floorplan.stamp))
 $(eval $(call flow_stage,3_scan_swap,$(FLOW_DIR)/2_power_grid.stamp))
@@ -107,6 +132,40 @@ $(eval $(call flow_stage,5_detail_place,$(FLOW_DIR)/4_global_place.stamp $(FLOW_
 $(eval $(call flow_stage,6_1_cts,$(FLOW_DIR)/5_detail_place.stamp $(FLOW_CONSTRAINTS),cts))
 $(eval $(call flow_stage,6_2_route,$(FLOW_DIR)/6_1_cts.stamp $(FLOW_CONSTRAINTS),route))
 $(eval $(call flow_stage,6_3_eco,$(FLOW_DIR)/6_2_route.stamp $(FLOW_CONSTRAINTS),eco))
+FINAL_CLOCK_STAGES := 6_1_cts 6_final
+else
+# The ECO's stages: the patch from both netlists, its placement and route
+# on the base's final database, and the repair by new cells alone, which
+# leaves 6_3_eco for the finish stage as the base's timing ECO does.
+ECO_PATCH_TCL := $(FLOW_DIR)/eco1_patch.tcl
+export ECO_PATCH := $(ECO_PATCH_TCL)
+FLOW_COMMON += $(ROOT)/flow/settings_eco1.tcl
+
+$(ECO_BASE_DIR)/6_final.stamp: FORCE
+	$(MAKE) -f $(ROOT)/Makefile GRADE=$(GRADE) ECO= final
+
+$(ECO_PATCH_TCL): $(NETLIST) $(ECO_BASE_DIR)/6_final.stamp FORCE
+	@mkdir -p $(FLOW_DIR)/logs
+	@sum=$$(sha256sum $(NETLIST) $(ECO_BASE_DIR)/6_final.v $(ROOT)/scripts/eco_patch.py | cut -d' ' -f1 | sha256sum | cut -d' ' -f1); \
+	if [ -f $@ ] && [ "$$sum" = "$$(cat $@.stamp 2>/dev/null)" ]; then \
+	  echo "eco1 patch: inputs unchanged"; \
+	else \
+	  rm -f $@ $@.stamp; \
+	  python3 $(ROOT)/scripts/eco_patch.py --base $(ECO_BASE_DIR)/6_final.v --patched $(NETLIST) \
+	    $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
+	    --word '^u_mlp\.u_sum_two\.output_sum\[(?P<word>\d+)\]\.total_q\[(?P<bit>\d+)\]' \
+	    --word '^u_argmax\.(?:quad|arg)_logit\[(?P<flat>\d+)\]' \
+	    --word '^u_res_tx\.(?:out|skid)_result\[(?P<flat>\d+)\]' \
+	    --hold scan_en=0 --inserted scan_out --out $(FLOW_DIR)/eco1_patch.json --tcl $@ \
+	    > $(FLOW_DIR)/logs/eco1_patch.log 2>&1 || { tail -n 5 $(FLOW_DIR)/logs/eco1_patch.log; rm -f $@; exit 1; }; \
+	  grep -v '^  [A-Z]' $(FLOW_DIR)/logs/eco1_patch.log; \
+	  echo $$sum > $@.stamp; \
+	fi
+
+$(eval $(call flow_stage,eco1_routed,$(ECO_PATCH_TCL) $(ECO_BASE_DIR)/6_final.stamp $(FLOW_CONSTRAINTS),eco1))
+$(eval $(call flow_stage,6_3_eco,$(FLOW_DIR)/eco1_routed.stamp $(FLOW_CONSTRAINTS),eco1_repair))
+FINAL_CLOCK_STAGES := 6_final
+endif
 $(eval $(call flow_stage,6_final,$(FLOW_DIR)/6_3_eco.stamp $(FLOW_CONSTRAINTS),finish))
 
 floorplan: $(FLOW_DIR)/1_floorplan.stamp
@@ -118,6 +177,7 @@ cts: $(FLOW_DIR)/6_1_cts.stamp
 route: $(FLOW_DIR)/6_2_route.stamp
 eco: $(FLOW_DIR)/6_3_eco.stamp
 final: $(FLOW_DIR)/6_final.stamp $(FLOW_DIR)/6_final.gds.stamp clock_reports picture_routed
+eco_patch: $(if $(ECO),$(ECO_PATCH_TCL))
 gds: $(FLOW_DIR)/6_final.gds.stamp
 
 # GDS
@@ -157,9 +217,9 @@ $(FLOW_DIR)/reports/$(1)_clock.stamp: $(FLOW_DIR)/$(1).stamp FORCE
 	fi
 endef
 
-$(eval $(call clock_report,6_1_cts))
+$(if $(ECO),,$(eval $(call clock_report,6_1_cts)))
 $(eval $(call clock_report,6_final))
-clock_reports: $(FLOW_DIR)/reports/6_1_cts_clock.stamp $(FLOW_DIR)/reports/6_final_clock.stamp
+clock_reports: $(foreach stage,$(FINAL_CLOCK_STAGES),$(FLOW_DIR)/reports/$(stage)_clock.stamp)
 
 # Layout pictures, drawn by OpenROAD from the DEF. The rails and strap
 # wiring are left out of the copy it reads, because the display controls
@@ -172,15 +232,39 @@ $(2): $(FLOW_DIR)/$(1).stamp
 	@test -s $(2)
 endef
 
-$(eval $(call layout_picture,5_detail_place,$(FLOW_DIR)/layout.png))
+$(if $(ECO),,$(eval $(call layout_picture,5_detail_place,$(FLOW_DIR)/layout.png)))
 $(eval $(call layout_picture,6_final,$(FLOW_DIR)/layout_routed.png))
 picture: $(FLOW_DIR)/layout.png
 picture_routed: $(FLOW_DIR)/layout_routed.png
 
+# An ECO keeps its base's floorplan and is held to it with its final layout.
+ifeq ($(ECO),)
 check_floorplan: $(FLOW_DIR)/5_detail_place.stamp
 	python3 $(ROOT)/scripts/check_floorplan.py --settings $(ROOT)/flow/settings.tcl \
 	  --floorplan $(FLOW_DIR)/1_floorplan.def --placed $(FLOW_DIR)/5_detail_place.def \
 	  --chains $(FLOW_DIR)/scan_chains.txt
+else
+check_floorplan: $(FLOW_DIR)/6_final.stamp
+	python3 $(ROOT)/scripts/check_floorplan.py --settings $(ROOT)/flow/settings.tcl \
+	  --floorplan $(ECO_BASE_DIR)/1_floorplan.def --placed $(FLOW_DIR)/6_final.def \
+	  --chains $(FLOW_DIR)/scan_chains.txt
+endif
+
+ifneq ($(ECO),)
+synth_inputs_changed: eco_sources
+endif
+
+# Patched sources of the ECO: copies of the released RTL, testbench, model
+# and test inputs with the patches in eco/ applied
+.PHONY: eco_sources eco_patch
+eco_sources:
+	rm -rf $(ECO_SOURCE_DIR)
+	mkdir -p $(ECO_SOURCE_DIR)
+	cp -r $(ROOT)/rtl $(ROOT)/tb $(ROOT)/model $(ROOT)/tests $(ECO_SOURCE_DIR)/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -p1 -s -d $(ECO_SOURCE_DIR) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@echo "patched sources: $(ECO_SOURCE_DIR) ($(notdir $(ECO_PATCHES)))"
 
 check_floorplan_cases: $(FLOW_DIR)/5_detail_place.stamp
 	cd $(ROOT) && FLOW_DIR=$(FLOW_DIR) bash tests/cases/weight_macro_mirrored.sh
@@ -258,7 +342,7 @@ sram_paths:
 	rm -rf $(SRAM_PATHS_DIR)
 	mkdir -p $(SRAM_PATHS_DIR)
 	@for corner in slow fast; do \
-	  VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(CONSTRAINTS_DIR)/$(CONFIG)_func.sdc \
+	  VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(CONSTRAINTS_DIR)/$(MODE_CONFIG)_func.sdc \
 	    SRAM_REPORT=$(SRAM_PATHS_DIR)/$$corner.rpt $(STA) $(ROOT)/scripts/sram_paths.tcl \
 	    > $(SRAM_PATHS_DIR)/$$corner.log 2>&1 || { grep -E "^Error" $(SRAM_PATHS_DIR)/$$corner.log; exit 1; }; \
 	  grep '^SRAM inputs' $(SRAM_PATHS_DIR)/$$corner.log; \
@@ -332,8 +416,8 @@ port_timing = TREE_BUILT=$(4) VIEW_CORNER=$(2) VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$
   || { grep -E "^Error" $(basename $(3)).log | tail -3; exit 1; }
 
 # Committed copies, compared with each build by sign-off
-COMMITTED_VIEWS := $(ROOT)/tools/views$(if $(GRADE),/$(GRADE))
-HANDOFF_SDC_DIR := $(ROOT)/constraints/handoff$(if $(GRADE),/$(GRADE))
+COMMITTED_VIEWS := $(ROOT)/tools/views$(if $(GRADE),/$(GRADE))$(if $(ECO),/$(ECO))
+HANDOFF_SDC_DIR := $(ROOT)/constraints/handoff$(if $(GRADE),/$(GRADE))$(if $(ECO),/$(ECO))
 HANDOFF_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(CONFIG)_$(mode)_$(call view_tag,$(corner)).sdc))
 
 .PHONY: views handoff_sdc check_views check_handoff_sdc check_views_cases update_views
@@ -359,7 +443,7 @@ handoff_sdc:
 	mkdir -p $(PORTS_DIR)
 	@pids=""; \
 	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
-	  ( $(call port_timing,$(CONSTRAINTS_DIR)/$(CONFIG)_$$mode.sdc,$$corner,$(PORTS_DIR)/signoff_$${mode}_$$corner.txt,1) ) & \
+	  ( $(call port_timing,$(CONSTRAINTS_DIR)/$(MODE_CONFIG)_$$mode.sdc,$$corner,$(PORTS_DIR)/signoff_$${mode}_$$corner.txt,1) ) & \
 	  pids="$$pids $$!"; \
 	done; done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
