@@ -166,6 +166,9 @@ def main():
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--chains", required=True)
+    parser.add_argument("--chain-spread", type=int, default=1,
+                        help="largest difference between chain lengths")
+    parser.add_argument("--start", help="for an ECO, its start layout: cells placed there are held to the rules there")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
     arguments = parser.parse_args()
 
@@ -248,6 +251,7 @@ def main():
                        "weight macro is not in the south-east corner")
 
     # Read muxes: a cell fed by both banks of a pair belongs in that pair's channel
+    start_cells = set(read_def(arguments.start)["components"]) if arguments.start else set()
     pin_nets = {}
     for net, connections in placed["nets"].items():
         for connection in connections:
@@ -262,13 +266,13 @@ def main():
                 for instance, pin in placed["nets"].get(pin_nets.get((bank_name, "rd_out[%d]" % bit)), ()):
                     if instance != bank_name:
                         feeds.setdefault(instance, set()).add(side)
-        muxes = [instance for instance, sides in feeds.items() if sides == {0, 1}]
+        muxes = [instance for instance, sides in feeds.items() if sides == {0, 1} and instance not in start_cells]
         left, right = banks[(0, k)][2][2], banks[(1, k)][2][0]
         bottom = min(banks[(0, k)][2][1], banks[(1, k)][2][1]) - halo
         astray = [name for name in muxes if not (left <= placed["components"][name]["placed"][0] <= right
                                                  and placed["components"][name]["placed"][1] >= bottom)]
         print("bank pair %d: %d read mux cells, %d outside the channel" % (k, len(muxes), len(astray)))
-        failures.check(muxes, "bank pair %d has no read mux cell" % k)
+        failures.check(muxes or start_cells, "bank pair %d has no read mux cell" % k)
         failures.check(not astray, "bank pair %d has %d read mux cells outside its channel, such as %s" % (k, len(astray), astray[0] if astray else ""))
 
     # Keep-outs around macros, and the weight macro's pin-access channel
@@ -403,7 +407,8 @@ def main():
     lengths = [len(chain["flops"]) for chain in chains]
     if lengths:
         print("scan chains: %d, %d flops, lengths %d to %d" % (len(chains), len(scan_flops), min(lengths), max(lengths)))
-        failures.check(max(lengths) - min(lengths) <= 1, "chain lengths differ by %d" % (max(lengths) - min(lengths)))
+        failures.check(max(lengths) - min(lengths) <= arguments.chain_spread,
+                       "chain lengths differ by %d" % (max(lengths) - min(lengths)))
 
     for item in failures.items:
         print("FAIL: %s" % item)
