@@ -66,7 +66,7 @@ FUNC_PERIOD_PS := $(shell sed -n 's/^set clock_period \([0-9]*\)$$/\1/p' $(SYNTH
 # Place-and-route command that runs one Tcl script; the tool include sets it.
 PNR_RUN ?= $(error PNR_RUN is not set, tools/tools.mk gives it)
 
-.PHONY: all ci model_tests signoff_function signoff_early equiv_placed floorplan power_grid scan_swap global_place place \
+.PHONY: all ci model_tests eco_model_tests signoff_function signoff_early equiv_placed floorplan power_grid scan_swap global_place place \
   cts route eco final gds clock_reports picture picture_routed check_floorplan check_floorplan_cases FORCE
 all: place
 
@@ -75,12 +75,19 @@ SIGNOFF_CONFIG := $(ROOT)/signoff/$(CONFIG).toml
 SIGNOFF_OUT := $(BUILD)/signoff
 
 # The speed grade's part: its flow through detailed placement, the
-# equivalence of its placed netlist and its early sign-off.
+# equivalence of its placed netlist and its early sign-off. Each ECO
+# configuration's part: the function checks on the patched sources.
 ci: model_tests signoff_function place equiv_placed signoff_early check_floorplan check_floorplan_cases
 	$(MAKE) -f $(ROOT)/Makefile GRADE=1250 place equiv_placed signoff_early
+	$(MAKE) -f $(ROOT)/Makefile ECO=eco1 eco_model_tests signoff_function
+	$(MAKE) -f $(ROOT)/Makefile GRADE=1250 ECO=eco1 signoff_function
 
 model_tests:
 	cd $(ROOT) && PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+
+# the patched model's tests, in the patched copy
+eco_model_tests: eco_sources
+	cd $(ECO_SOURCE_DIR) && PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 
 # lock, design, bench, coverage and mutants need only the sources
 signoff_function: $(if $(ECO),eco_sources)
@@ -244,10 +251,12 @@ check_floorplan: $(FLOW_DIR)/5_detail_place.stamp
 	  --floorplan $(FLOW_DIR)/1_floorplan.def --placed $(FLOW_DIR)/5_detail_place.def \
 	  --chains $(FLOW_DIR)/scan_chains.txt
 else
+# Its new flops join the nearest chains, so the lengths may spread by as
+# many flops as the patch adds (7) beyond the base's one.
 check_floorplan: $(FLOW_DIR)/6_final.stamp
 	python3 $(ROOT)/scripts/check_floorplan.py --settings $(ROOT)/flow/settings.tcl \
 	  --floorplan $(ECO_BASE_DIR)/1_floorplan.def --placed $(FLOW_DIR)/6_final.def \
-	  --chains $(FLOW_DIR)/scan_chains.txt
+	  --chains $(FLOW_DIR)/scan_chains.txt --start $(ECO_BASE_DIR)/6_final.def --chain-spread 8
 endif
 
 ifneq ($(ECO),)
@@ -258,12 +267,18 @@ endif
 # and test inputs with the patches in eco/ applied
 .PHONY: eco_sources eco_patch
 eco_sources:
-	rm -rf $(ECO_SOURCE_DIR)
-	mkdir -p $(ECO_SOURCE_DIR)
-	cp -r $(ROOT)/rtl $(ROOT)/tb $(ROOT)/model $(ROOT)/tests $(ECO_SOURCE_DIR)/
+	@rm -rf $(ECO_SOURCE_DIR).new
+	@mkdir -p $(ECO_SOURCE_DIR).new
+	@cp -r $(ROOT)/rtl $(ROOT)/tb $(ROOT)/model $(ROOT)/tests $(ECO_SOURCE_DIR).new/
 	@for patch in $(ECO_PATCHES); do \
-	  patch -p1 -s -d $(ECO_SOURCE_DIR) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	  patch -p1 -s -d $(ECO_SOURCE_DIR).new < $$patch || { echo "$$patch does not apply"; exit 1; }; \
 	done
+	@# an unchanged copy stays, so that a run reading it is not disturbed
+	@if diff -r -q $(ECO_SOURCE_DIR).new $(ECO_SOURCE_DIR) > /dev/null 2>&1; then \
+	  rm -rf $(ECO_SOURCE_DIR).new; \
+	else \
+	  rm -rf $(ECO_SOURCE_DIR) && mv $(ECO_SOURCE_DIR).new $(ECO_SOURCE_DIR); \
+	fi
 	@echo "patched sources: $(ECO_SOURCE_DIR) ($(notdir $(ECO_PATCHES)))"
 
 check_floorplan_cases: $(FLOW_DIR)/5_detail_place.stamp
@@ -282,8 +297,11 @@ scan_check:
 
 # Full sign-off
 #
-# make signoff rebuilds both configurations, the 1.125 GHz design and the
-# 1.25 GHz grade, one after the other. For each, signoff_config rebuilds
+# make signoff rebuilds all four configurations one after the other: the
+# 1.125 GHz design, the 1.25 GHz grade, and functional ECO 1 on each. The
+# two released layouts must come out as released, byte for byte (their
+# final DEFs' checksums in runs/release_defs.sha256), since each ECO
+# starts from one of them. For each, signoff_config rebuilds
 # what changed up to the GDS and the views, runs the whole sign-off, the
 # project's own checks, the power split and the release bars, and packs
 # the hand-off. Every part runs even when an earlier one fails, and the
@@ -293,9 +311,12 @@ scan_check:
 .PHONY: signoff signoff_config project_checks release_bars handoff
 signoff:
 	@status=0; \
-	$(MAKE) -f $(ROOT)/Makefile GRADE= signoff_config || status=1; \
-	$(MAKE) -f $(ROOT)/Makefile GRADE=1250 signoff_config || status=1; \
-	echo "both configurations: exit $$status"; exit $$status
+	$(MAKE) -f $(ROOT)/Makefile GRADE= ECO= signoff_config || status=1; \
+	$(MAKE) -f $(ROOT)/Makefile GRADE=1250 ECO= signoff_config || status=1; \
+	(cd $(ROOT) && sha256sum -c runs/release_defs.sha256) || status=1; \
+	$(MAKE) -f $(ROOT)/Makefile GRADE= ECO=eco1 signoff_config || status=1; \
+	$(MAKE) -f $(ROOT)/Makefile GRADE=1250 ECO=eco1 signoff_config || status=1; \
+	echo "all four configurations: exit $$status"; exit $$status
 
 signoff_config: final views
 	@mkdir -p $(SIGNOFF_OUT)
@@ -377,7 +398,7 @@ glitch: $(FLOW_DIR)/6_final.stamp
 
 # Hand-off package: views, constraints by mode and corner, integration notes
 # and the sign-off record, with a checksum list.
-RELEASE := 1.1
+RELEASE := 1.2
 HANDOFF_DIR := $(BUILD)/handoff/$(CONFIG)_$(RELEASE)
 handoff:
 	rm -rf $(HANDOFF_DIR)
@@ -388,7 +409,8 @@ handoff:
 	cp $(ROOT)/doc/integration.rst $(ROOT)/doc/interface.rst $(HANDOFF_DIR)/
 	cp $(SIGNOFF_OUT)/$(CONFIG)/report.json $(SIGNOFF_OUT)/$(CONFIG).txt $(SIGNOFF_OUT)/$(CONFIG)_release.txt \
 	  $(SIGNOFF_OUT)/project_checks.txt $(SIGNOFF_OUT)/power_by_unit.txt $(SIGNOFF_OUT)/sram_paths.txt \
-	  $(addprefix $(ROOT)/runs/,signoff.csv release.rst power.rst $(if $(GRADE),grade_$(GRADE).rst)) \
+	  $(addprefix $(ROOT)/runs/,signoff.csv release.rst power.rst $(if $(GRADE),grade_$(GRADE).rst) \
+	    $(if $(ECO),$(ECO).rst)) \
 	  $(HANDOFF_DIR)/signoff/
 	cd $(HANDOFF_DIR) && git -C $(ROOT) describe --always --dirty --abbrev=12 > COMMIT && \
 	  find . -type f ! -name SHA256SUMS | LC_ALL=C sort | xargs sha256sum > SHA256SUMS
@@ -455,11 +477,12 @@ handoff_sdc:
 	  echo "hand-off SDC: $(VIEWS_DIR)/$(CONFIG)_$${mode}_$$tag.sdc"; \
 	done; done
 
-# A speed grade keeps the slot of release 1.0: its abstract must have the
-# committed 1.125 GHz abstract's size and every pin's layer and shapes.
+# A speed grade and an ECO keep the slot of release 1.0: the abstract must
+# have the committed 1.125 GHz abstract's size and every pin's layer and
+# shapes.
 check_views: check_handoff_sdc
 	$(CHECK_VIEWS) --lef $(VIEWS_DIR)/hornbill_occ.lef
-	$(if $(GRADE),python3 $(ROOT)/scripts/compare_lef_pins.py --reference $(RELEASE_LEF) --lef $(VIEWS_DIR)/hornbill_occ.lef)
+	$(if $(GRADE)$(ECO),python3 $(ROOT)/scripts/compare_lef_pins.py --reference $(RELEASE_LEF) --lef $(VIEWS_DIR)/hornbill_occ.lef)
 
 check_handoff_sdc:
 	@pids=""; \
@@ -490,7 +513,7 @@ check_views_cases:
 	$(call port_timing,$(BUILD)/views_scratch/budget_removed.sdc,slow,$(BUILD)/views_scratch/budget_removed.txt,0)
 	! python3 $(ROOT)/scripts/check_handoff_sdc.py --sdc $(BUILD)/views_scratch/budget_removed.sdc \
 	  --signoff $(PORTS_DIR)/signoff_func_slow.txt --handoff $(BUILD)/views_scratch/budget_removed.txt
-	$(if $(GRADE),cd $(ROOT) && GRADE_LEF=$(VIEWS_DIR)/hornbill_occ.lef REFERENCE_LEF=$(RELEASE_LEF) \
+	$(if $(GRADE)$(ECO),cd $(ROOT) && GRADE_LEF=$(VIEWS_DIR)/hornbill_occ.lef REFERENCE_LEF=$(RELEASE_LEF) \
 	  CASE_DIR=$(BUILD)/views_scratch bash tests/cases/lef_pin_moved.sh)
 
 # Takes the views of this build as the committed ones.
