@@ -114,7 +114,20 @@ equiv: $(EQUIV_NETLIST)
 RESET_CHECK_SOURCES := $(RTL_SOURCES) $(addprefix $(TB_DIR)/,models/kit_cells.sv \
   models/fakeram_256x128.sv models/fakeram7_64x256.sv hb_tb_model_pkg.sv hornbill_occ_reset_tb.sv)
 
-.PHONY: reset_check
+# The same check on the final netlist, with the cell models that the scan
+# shift check writes from Liberty
+RESET_NETLIST ?= $(TOOLS_BUILD)/flow/6_final.v
+RESET_CELL_MODELS ?= $(addprefix $(TOOLS_BUILD)/scan_check/run/,cells.v extra_cells.v)
+RESET_NETLIST_SOURCES = $(RTL_DIR)/hb_pkg.sv $(addprefix $(TB_DIR)/,models/kit_cells.sv models/fakeram_256x128.sv \
+  models/fakeram7_64x256.sv hb_tb_model_pkg.sv hornbill_occ_reset_tb.sv) $(RESET_NETLIST) $(RESET_CELL_MODELS)
+
+.PHONY: reset_check reset_check_netlist
+reset_check_netlist:
+	mkdir -p $(TOOLS_BUILD)/reset_check
+	cd $(TOOLS_ROOT) && poppy sim $(RESET_NETLIST_SOURCES) --top hornbill_occ_reset_tb --threads 1 -nospecify \
+	  > $(TOOLS_BUILD)/reset_check/netlist.log 2>&1; status=$$?; tail -n 3 $(TOOLS_BUILD)/reset_check/netlist.log; \
+	  grep -q 'RESET CHECK PASS' $(TOOLS_BUILD)/reset_check/netlist.log || status=1; exit $$status
+
 reset_check:
 	mkdir -p $(TOOLS_BUILD)/reset_check
 	cd $(TOOLS_ROOT) && poppy sim $(RESET_CHECK_SOURCES) --top hornbill_occ_reset_tb --threads 1 \
