@@ -341,13 +341,15 @@ release_bars:
 	  > $(SIGNOFF_OUT)/$(CONFIG)_release.txt 2>&1 || status=1; \
 	tail -n 3 $(SIGNOFF_OUT)/$(CONFIG)_release.txt; exit $$status
 
-# Scan shift through every chain, the four-state reset check, the SLVT
+# Scan shift through every chain, the four-state reset check on the RTL and
+# on the final netlist (with the scan check's cell models), the SLVT
 # share of the final netlist, the floorplan, and the clock skew and
 # insertion delay of the final layout
 project_checks:
 	@status=0; \
 	$(MAKE) -f $(ROOT)/Makefile scan_check || status=1; \
 	$(MAKE) -f $(ROOT)/Makefile reset_check || status=1; \
+	$(MAKE) -f $(ROOT)/Makefile reset_check_netlist || status=1; \
 	python3 $(ROOT)/scripts/vt_share.py $(FLOW_DIR)/6_final.v || status=1; \
 	$(MAKE) -f $(ROOT)/Makefile check_floorplan || status=1; \
 	$(MAKE) -f $(ROOT)/Makefile check_views_cases || status=1; \
