@@ -98,3 +98,63 @@ Recomputed for the grade without a fault: SRAM margins of about 51 ps on the
 write side and 161 ps on the read side at 800 ps, the worst path's 49 ps,
 the grant loop at about 320 ps against 773 ps, power up 11.1% with the
 clock, the static drop, the die of 35,531.5 um2 and the scan shift at 10 ns.
+
+Functional ECO 1: tie flag
+--------------------------
+
+The plan's section on functional ECO 1 was reviewed by one reviewer, with
+the sign-off command's help on the frozen, equivalence and lock checks. No
+serious fault was found. The reviewer worked the tie rule through every
+arrangement of the 16 logits, and found that the flag stays aligned with its
+result when each tie flop shares its partner's enable. Building the trial
+ECO added E-1. The runs named below are those of the ECO configurations,
+``hornbill_occ_eco1`` and ``hornbill_occ_1250_eco1``, and their figures are
+in the ECO's run record.
+
+========  ==========  ===========================================  ==============================================  ==============================
+ID        Severity    Failing case                                 Fix                                             Covered by
+========  ==========  ===========================================  ==============================================  ==============================
+DR-12     minor       Class 0 at 100 with classes 2 and 3 at 50    Directed cases for a tie dropped at levels 2,   Bench and mutant runs of
+                      must give ``tie`` = 0. A node that ORs the   3 and 4 and for logits that differ only in bit  ``hornbill_occ_eco1``: the
+                      ties of both sides, instead of the side it   31, in the model and the bench.                 ECO bench's directed tie
+                      keeps, sets the flag at level 2. The                                                         cases, and mutants on the
+                      level-3 case (classes 4 and 6 at 50) and a                                                   patched argmax
+                      detector that ignores bit 31 (class 0 at 0,
+                      class 1 at -2^31) also passed every case
+                      first planned, and random logits almost
+                      never tie.
+DR-13     minor       The frozen ``placement`` item checks only    Goals ``cells_moved`` and ``cells_resized`` at  ECO sign-off: ``goals``
+                      that no start cell moved or was removed. A   0 in each ECO configuration. The repair keeps   (``cells_moved`` and
+                      repair that upsizes a logit flop to carry    every start cell dont_touch.                    ``cells_resized``) and
+                      the new loads passes it.                                                                     ``frozen``
+DR-14     minor       ``out_tie`` drives ``res_data[36]``, so it   Each new flop is clocked from its partner's     ECO sign-off: ``clocks``
+                      is a port register. Clocked from the         leaf clock net, ``out_tie`` from that of        port-register offset, hold at
+                      argmax's leaf, its arrival would differ      ``out_result``.                                 FF, and the output items of
+                      from the other result port registers by                                                      ``res_data``
+                      the skew between leaves. Seven more sinks
+                      on one leaf would also delay the registers
+                      it drives, with 12.7 ps of hold left at FF
+                      in release 1.0.
+DR-15     minor       New logic cells go into gaps held by fill,   The target counts logic cells, and the goal's   Trial ECO in the run record;
+                      and the fill put back around them could      bound is 1,500. The trial ECO's                 ECO sign-off ``goals``
+                      double the count, so ``cells_added`` could   ``cells_added`` figure is given in the ECO run
+                      pass 1,500 if it counts fill.                record.
+DR-16     minor       Bit 36 is driven by a tie-low cell, and the  In both layouts the tie-low cell of             ECO sign-off: ``frozen`` and
+                      plan allowed only fill and decap to be       ``res_data[36]`` also drives bits 47:37, so it  ``structure`` (no undriven or
+                      removed, so that cell would either stay      stays and only loses that load.                 multiply driven net)
+                      dead or fail the ``placement`` item.
+E-1       serious     The planned 32-bit XNOR detector at every    Equality comes from the compare's own           Runs ``eco1_trial`` and
+                      node, built as a trial ECO (run              propagate tree, as all 32 propagates set with   ``eco1_1250_trial``; ECO
+                      ``eco1_trial_xnor``), needed 868 logic       no carry out. The patch of run ``eco1_trial``   sign-off setup at SS in both
+                      cells and tapped 1,536 existing nets, many   taps 390 start nets, mostly inside the compare  configurations
+                      of them flop outputs with an x1 driver. The  trees, and its one failing endpoint is
+                      added pin and wire took existing argmax      repaired by sizing new cells only.
+                      paths from about +60 ps to -49 ps at SS,
+                      and ``arg_tie`` ended at -99.9 ps.
+========  ==========  ===========================================  ==============================================  ==============================
+
+Recomputed without a fault: the path depth in each stage, the [frozen] keep
+list (placement, ports, pins, pin order and outline, without the netlist and
+the clock tree, which new sinks and the scan stitching change), the
+equivalence of the ECO netlist with a full synthesis of the patched RTL, and
+the shift time with seven more flops.

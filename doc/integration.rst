@@ -6,15 +6,16 @@ what the top needs to place it, connect it and time it. The behaviour at the
 ports is in the interface document (Hornbill-OCC interface), and the figures
 below come from the routed layout of the 1.125 GHz design, which is the
 same in releases 1.0 and 1.1 (run ``release_1.0`` in ``runs/``). The
-1.25 GHz speed grade fits the same slot; what differs for it is in the last
-section.
+1.25 GHz speed grade fits the same slot; what differs for it is in its own
+section, and what functional ECO 1 changes for the top is in the last.
 
 Views
 -----
 
 ``make views`` builds the hand-off views from the routed layout into
 ``build/views``, and ``make signoff`` packs them with the constraints and
-the sign-off record into ``build/handoff/hornbill_occ_1.1``, with a
+the sign-off record into ``build/handoff/hornbill_occ_1.2`` (release
+1.2, whose layout is release 1.0's), with a
 ``SHA256SUMS`` list and the commit they were built from.
 
 =================================  ==========================================
@@ -155,7 +156,7 @@ Speed grade at 1.25 GHz
 
 The grade ``hornbill_occ_1250`` is the same RTL closed at 800 ps. ``make
 GRADE=1250 views`` builds its views into ``build/1250/views``, and ``make
-signoff`` packs them into ``build/1250/handoff/hornbill_occ_1250_1.1``.
+signoff`` packs them into ``build/1250/handoff/hornbill_occ_1250_1.2``.
 Its committed copies are in ``tools/views/1250`` and
 ``constraints/handoff/1250`` (``hornbill_occ_1250_MODE_CORNER.sdc``). The
 figures here come from run ``grade_signoff`` (the grade's run record),
@@ -212,3 +213,48 @@ first flop of chain 4 is such a register, so the shift-mode SDC files time
 no path in OpenSTA there. The sign-off times those registers, and its
 shift-mode hold at FF is +15.0 ps.
 
+Functional ECO 1: tie flag
+--------------------------
+
+Functional ECO 1 makes bit 36 of ``res_data`` a tie flag, 1 when at least
+one other class has exactly the winning logit (the Result paragraph of the
+interface document). It is made on both signed-off layouts, and the two ECO
+configurations are planned as release 1.2:
+
+==========================  =========  ============================  ================
+Configuration               Clock      Start layout                  ``make`` options
+==========================  =========  ============================  ================
+``hornbill_occ_eco1``       1.125 GHz  Release 1.0                   ``ECO=eco1``
+``hornbill_occ_1250_eco1``  1.25 GHz   Release 1.1's 1.25 GHz grade  ``GRADE=1250
+                                                                     ECO=eco1``
+==========================  =========  ============================  ================
+
+``make ECO=eco1 views`` builds the views into ``build/eco1/views``, and
+``make signoff`` packs the hand-off package
+``build/eco1/handoff/hornbill_occ_eco1_1.2``. For the grade the views are in
+``build/1250/eco1/views`` and the package is
+``build/1250/eco1/handoff/hornbill_occ_1250_eco1_1.2``. The committed
+copies are in ``tools/views/eco1`` and ``tools/views/1250/eco1``, and the
+SDC files in ``constraints/handoff/eco1`` and
+``constraints/handoff/1250/eco1`` (``hornbill_occ_eco1_MODE_CORNER.sdc`` and
+``hornbill_occ_1250_eco1_MODE_CORNER.sdc``).
+
+What changes for the NPU top:
+
+* ``res_data[36]`` is no longer constant. It comes from the result port
+  register ``out_tie`` through the same kind of output path as the other
+  ``res_data`` bits (an inverter after the flop and the bit's existing
+  output buffer). In the ECO configurations' Liberty views it has timing
+  arcs like theirs. Bits 47:37 stay zero.
+* A top that reads ``res_data[47:36]`` as zero must now read bit 36 as the
+  tie flag.
+* The scan chains change length, by up to five flops at 1.125 GHz, and the
+  new chain order is written by the flow to ``build/eco1/flow/scan_chains.txt``
+  (``build/1250/eco1/flow`` for the grade).
+
+What stays the same: the die, the pins and their order, the macro places,
+the macro name ``hornbill_occ``, the supplies, the reset, the result latency
+and rate, and the outside budgets of each grade. A top holds one
+configuration at a time and must read that configuration's own timing models
+and SDC files. The timing figures of both ECO configurations are in the
+ECO's run record.

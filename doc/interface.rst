@@ -192,10 +192,44 @@ with ``rne`` as above. A shift of 0 takes ``A1[o]`` unchanged. ``W1`` and
 32 bits.
 
 **Argmax.** The class is the lowest ``o`` whose ``A2[o]`` is the largest as a
-signed number, and the winning logit is that ``A2[o]``.
+signed number, and the winning logit is that ``A2[o]``. The tie flag is 1
+when at least one other class has exactly the winning logit (all 32 bits
+equal), and 0 otherwise. Equal logits below the winning one do not set it.
 
-**Result.** ``res_data = {tag[15:0], 12'b0, class[3:0], logit[31:0]}``.
-Results leave in query order.
+**Result.** Results leave in query order, in this format:
+
+=====  =========  ============================================================
+Bits   Field      Value
+=====  =========  ============================================================
+63:48  ``tag``    Tag of the query
+47:37             Zero
+36     ``tie``    Tie flag in the ECO 1 configurations, zero in releases 1.0
+                  and 1.1
+35:32  ``class``  Winning class
+31:0   ``logit``  Winning logit, signed
+=====  =========  ============================================================
+
+The ECO 1 configurations are ``hornbill_occ_eco1`` (1.125 GHz) and
+``hornbill_occ_1250_eco1`` (1.25 GHz), which release 1.2 carries. In them
+``res_data = {tag[15:0], 11'b0, tie, class[3:0], logit[31:0]}``. The flag
+travels with its result, so the latency, the rate, the handshakes and the
+reset are the same in every configuration.
+
+In the examples below every class that is not named has a logit below the
+winning one.
+
+==========================================  =====  ===
+Logits                                      Class  Tie
+==========================================  =====  ===
+Every class at -2^31                        0      1
+Classes 5 and 12 at 2^31 - 1                5      1
+Classes 6 and 7 at 40                       6      1
+Classes 2 and 6 at -3                       2      1
+Class 9 at 30, classes 3 and 4 at 20        9      0
+Class 0 at 100, classes 2 and 3 at 50       0      0
+Class 0 at 100, classes 4 and 6 at 50       0      0
+Class 0 at 0, class 1 at -2^31              0      0
+==========================================  =====  ===
 
 Weight rows
 -----------

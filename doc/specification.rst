@@ -170,7 +170,9 @@ Argmax and result
 
 The argmax compares the 16 signed logits and keeps the lowest class on a
 tie. The result sender packs ``{tag, 12 zero bits, class, logit}`` and keeps
-``res_valid`` and ``res_data`` in registers behind a skid buffer.
+``res_valid`` and ``res_data`` in registers behind a skid buffer. In the
+ECO 1 configurations the lowest of the zero bits carries a tie flag (see
+Functional ECO 1 below).
 
 Memories
 --------
@@ -352,6 +354,139 @@ path among the SRAM inputs (+92.9 ps at SS, an estimate), and hold at FF
 between neighbouring scan flops (+15.0 ps). SLVT is 14.9% of the final
 netlist's cells.
 
+Functional ECO 1: tie flag
+--------------------------
+
+ECO 1 puts a tie flag in bit 36 of the result. The bit is 1 when at least
+one other class has exactly the winning logit, as the interface document
+gives it. The class, the logit, the latency, the rate, the handshakes and
+the reset stay as they were, and bits 47:37 stay zero. Releases 1.0 and 1.1
+drive bit 36 at 0.
+
+The change is made as a functional ECO on the signed-off layout of each
+grade, so that both keep their die, pins and macro places:
+
+==========================  =========  ============================================
+Configuration               Clock      Start layout
+==========================  =========  ============================================
+``hornbill_occ_eco1``       1.125 GHz  Release 1.0 (``hornbill_occ``)
+``hornbill_occ_1250_eco1``  1.25 GHz   Release 1.1's grade (``hornbill_occ_1250``)
+==========================  =========  ============================================
+
+Both are planned as release 1.2. The released RTL, testbench, model and
+vectors are not touched, so releases 1.0 and 1.1 still rebuild as they
+were. The changes are patches in ``eco/``, which make applies to a copy in
+``build/eco1/src`` (``make ECO=eco1`` and ``make GRADE=1250 ECO=eco1``).
+Each configuration has the limits of its base, a [frozen] table that keeps
+the start layout's placement, ports, pins, pin order and outline, and the
+ECO's own goals (no start cell moved or resized, at most 1,500 cells added).
+
+**Tie logic.** The tie flag is formed in the argmax tree. Each of the 15
+compares now also reports whether its two inputs are equal, and each node
+passes on
+
+    ``tie = equal | (upper ? tie of the upper side : tie of the lower side)``
+
+where ``upper`` is the compare's greater output. At a pair both sides' ties
+are 0. Two classes that share the maximum meet at one node with equal
+inputs, and every node above keeps that side, so the flag reaches the
+output. A tie on a side that loses is dropped with it. With class 0 at 100
+and classes 2 and 3 at 50, pair 1 sees equal inputs, but the level-2 node
+keeps class 0's side and the flag ends at 0.
+
+**Equality from the compare.** ``hb_compare`` finds greater-than as the
+carry out of a radix-2 prefix tree ("Lecture 4: Adders", Stanford Computer
+Systems Laboratory, sections "Tree Logic For Logarithm Time Adders" and
+"Tree Adders: Radix 2"). Its operands are
+``augend = {~candidate[31], candidate[30:0]}`` and
+``addend = {incumbent[31], ~incumbent[30:0]}``, with the bit propagate
+``p_i = augend_i | addend_i`` and generate ``g_i = augend_i & addend_i``.
+Exactly one operand is inverted at every bit, so the two words agree at
+bit ``i`` when ``p_i & ~g_i``. If every bit propagates, any generate carries
+out to the top, so the words are equal exactly when all 32 propagates are 1
+and greater is 0. The tree already holds the group propagates, and the
+equality takes them with a few more gates:
+
+    ``equal = propagate_16 & propagate_8[1] & propagate_4[1] & propagate_2[1] & propagate_1[1] & p_0 & ~greater``
+
+Each node's equal arrives one gate after its greater. The tie into the
+candidate register ends two gates after the level-2 compare's select, the
+same depth as the class bits, and ``arg_tie`` ends two gates after the
+final compare.
+
+**New registers.** Each tie flop shares its partner's load enable, which
+keeps the flag aligned with its result through the candidate, output and
+skid registers. The partner also gives the flop its leaf clock and its place
+in the scan chain.
+
+=================  =====  ==========================  ==============================  =============
+Register           Flops  Partner                     Load enable                     Reset
+=================  =====  ==========================  ==============================  =============
+``quad_tie[3:0]``  4      ``quad_class``,             ``logit_valid && logit_ready``  None
+                          ``quad_logit``
+``arg_tie``        1      ``arg_class``,              ``arg_load``                    None
+                          ``arg_logit``
+``out_tie``        1      ``out_result``              That of ``out_result``          Cleared
+``skid_tie``       1      ``skid_result``             That of ``skid_result``         None
+=================  =====  ==========================  ==============================  =============
+
+``out_tie`` drives ``res_data[36]`` through an inverter and the bit's
+existing output buffer, so it is a port register like ``out_result``. The
+full synthesis of the patched RTL at 1.125 GHz has 43,494 cells (run
+``eco1_signoff``, figure ``synth_cells``) against the released RTL's
+43,360 (134 more).
+
+**Why not an XNOR detector at each node.** Our first form compared the two
+inputs of every node with a 32-bit XNOR detector. A trial ECO built from it
+(run ``eco1_trial_xnor``, on the 1.125 GHz layout) needed 868 logic cells
+and tapped 1,536 existing nets. Many of those are flop outputs with an x1
+driver. The added pin and wire (up to about 7 fF) took existing argmax
+paths from about +60 ps to -49 ps at SS, and the new ``arg_tie`` path ended
+at -99.9 ps. The equality from the propagate tree taps far fewer nets, most
+of them inside the compare trees. The figures below are the flow's timing
+after the ECO route and after the repair. The sign-off figures of both
+configurations are in the ECO's run record.
+
+===================  =========  =========  ===========  ===============  ================  ==========
+Run                  Layout     Form       Logic cells  Setup at SS      Setup at SS       Hold at FF
+                                                        after the route  after the repair
+===================  =========  =========  ===========  ===============  ================  ==========
+``eco1_trial_xnor``  1.125 GHz  XNOR       868          -99.9 ps
+``eco1_trial``       1.125 GHz  Propagate  200          -33.9 ps         +20.8 ps          13.0 ps
+``eco1_1250_trial``  1.25 GHz   Propagate  230          -14.4 ps         +15.2 ps          12.7 ps
+===================  =========  =========  ===========  ===============  ================  ==========
+
+Both propagate-tree patches add 7 flops. In run ``eco1_trial`` the patch
+taps 390 start nets, and its one failing endpoint after the route was
+``quad_tie[1]``, at the end of a long wire from a new AO32x1. The repair
+closed it by sizing new cells alone.
+
+**How the ECO is made.** The ECO is a script on the routed database of the
+base, in four steps:
+
+1. ``scripts/eco_patch.py`` compares the full synthesis of the patched RTL
+   with the signed-off netlist by simulating both on the same register
+   values. The logit words are drawn from small pools, so that equal words
+   are common. It walks back from each new register and keeps only the
+   logic that the signed-off netlist lacks.
+2. ``flow/eco1.tcl`` removes the fill cells (the finish stage puts them
+   back) and places the new cells in free sites next to their nets, with
+   every start cell locked. Each new flop is clocked from the leaf clock net
+   of the nearest flop of its partner register (``out_result`` for
+   ``out_tie``) and goes into that flop's scan chain just ahead of it.
+   ``res_data[36]`` keeps its output buffer, whose input moves from the
+   tie-low cell to the new logic. In both layouts that tie-low cell also
+   drives bits 47:37, so it stays (design review DR-16).
+3. Only the nets that the edits touched are routed again.
+4. ``flow/eco1_repair.tcl`` sets every start cell dont_touch and repairs
+   setup by sizing the new cells. It adds hold buffers only if hold fails.
+
+Both scripts check that no start cell moved or was resized, and sign-off
+checks it again with the goals ``cells_moved`` and ``cells_resized`` at 0.
+With seven more flops the chains of the 1.125 GHz ECO layout hold 1050,
+1050, 1050, 1049, 1051, 1054, 1050 and 1051 flops, against 1049 or 1050 in
+the base (the ECO's run record, Sign-off of the ECO layouts).
+
 Verification
 ------------
 
@@ -360,4 +495,6 @@ interface document at the level of the streams and writes the vectors in
 ``tests/cases``. The self-checking testbench (``tb/``) has its own model,
 written from the interface document, and runs the workload and the directed
 cases listed in the design review table. The workload run measures the query
-interval and gives the activity for power.
+interval and gives the activity for power. The ECO 1 configurations run the
+same bench from the patched copy, in which both models have the tie rule and
+the bench adds directed tie cases.
