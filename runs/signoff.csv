@@ -29,3 +29,33 @@ hornbill_occ_1250,setup_slack_ns,0.04673
 hornbill_occ_1250,synth_cells,44991
 hornbill_occ_1250,timed_endpoints,36536
 hornbill_occ_1250,wire_length_um,374439
+hornbill_occ_eco1,bench_lanes,32
+hornbill_occ_eco1,bench_query_interval_cycles,16
+hornbill_occ_eco1,bench_workload_queries,2048
+hornbill_occ_eco1,cell_area_um2,7393.23
+hornbill_occ_eco1,core_area_um2,33878.5
+hornbill_occ_eco1,die_area_um2,35531.5
+hornbill_occ_eco1,excepted_endpoints,0
+hornbill_occ_eco1,exceptions,2
+hornbill_occ_eco1,hold_slack_ns,0.012653
+hornbill_occ_eco1,period_ns,0.889
+hornbill_occ_eco1,power_mw,62.2469
+hornbill_occ_eco1,setup_slack_ns,0.033828
+hornbill_occ_eco1,synth_cells,43494
+hornbill_occ_eco1,timed_endpoints,36566
+hornbill_occ_eco1,wire_length_um,346880
+hornbill_occ_1250_eco1,bench_lanes,32
+hornbill_occ_1250_eco1,bench_query_interval_cycles,16
+hornbill_occ_1250_eco1,bench_workload_queries,2048
+hornbill_occ_1250_eco1,cell_area_um2,7689.33
+hornbill_occ_1250_eco1,core_area_um2,33878.5
+hornbill_occ_1250_eco1,die_area_um2,35531.5
+hornbill_occ_1250_eco1,excepted_endpoints,0
+hornbill_occ_1250_eco1,exceptions,2
+hornbill_occ_1250_eco1,hold_slack_ns,0.012158
+hornbill_occ_1250_eco1,period_ns,0.8
+hornbill_occ_1250_eco1,power_mw,68.6328
+hornbill_occ_1250_eco1,setup_slack_ns,0.023751
+hornbill_occ_1250_eco1,synth_cells,45098
+hornbill_occ_1250_eco1,timed_endpoints,36566
+hornbill_occ_1250_eco1,wire_length_um,376252
