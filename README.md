@@ -39,6 +39,37 @@ the sign-off record, with a checksum list. The integration notes, with
 what differs for the 1.25 GHz grade, are in
 [doc/integration.rst](doc/integration.rst).
 
+## Functional ECO 1 (release 1.2)
+
+Release 1.2 adds functional ECO 1 on both signed-off layouts: bit 36 of
+`res_data`, zero until now, becomes `tie`, which is 1 when another class
+has exactly the winning logit (doc/interface.rst, Argmax and Result). The
+ECO is a script on each grade's routed database, as make rebuilds it, so
+either grade keeps its slot with the same function. The released RTL,
+testbench, model and vectors stay as they are; the changes are patches in
+`eco/`, which make applies to a copy in `build/eco1/src`.
+
+| Configuration | Start layout | Build |
+|---|---|---|
+| `hornbill_occ_eco1`, 1.125 GHz | release 1.0's final database | `make ECO=eco1 ...`, in `build/eco1` |
+| `hornbill_occ_1250_eco1`, 1.25 GHz | release 1.1's grade | `make GRADE=1250 ECO=eco1 ...`, in `build/1250/eco1` |
+
+Each compare node of the argmax flags equal operands from the group
+propagates of its own prefix tree, so the new logic is 200 cells (230 in
+the grade) and 7 scan flops, where 32-bit equality detectors took 868 and
+failed timing by loading start nets (specification, Functional ECO 1: tie
+flag; [runs/eco1.rst](runs/eco1.rst)).
+
+| Figure (runs `eco1_signoff`, `eco1_1250_signoff`) | 1.125 GHz ECO | 1.25 GHz ECO |
+|---|---|---|
+| Setup at SS, hold at FF | +33.8 ps (new `arg_tie` path), +12.7 ps | +23.8 ps (new `arg_tie` path), +12.2 ps |
+| Cells added, removed, moved, resized | 207, 0, 0, 0 | 237, 0, 0, 0 |
+| Nets routed again | 653 | 733 |
+| Placed cells | 50,318 | 54,372 |
+| Power at TT (estimate) | 62.25 mW | 68.63 mW |
+| Static IR drop (estimate) | 1.93% on VSS | 2.29% on VSS |
+| Scan chain lengths | 1049 to 1054 | 1049 to 1055 |
+
 ## Targets and results
 
 Every figure comes from run `release_1.1` (the sign-off command's report of
@@ -176,18 +207,24 @@ against the RTL, the early sign-off of the placed design (constraints and
 taps in both modes and every corner), and the floorplan check with a case
 that must fail, all for the 1.125 GHz design; then, for the 1.25 GHz
 grade, its synthesis, its flow through detailed placement, the equivalence
-proof of its placed netlist and its early sign-off.
+proof of its placed netlist and its early sign-off; then, for both ECO 1
+configurations, the function checks on the patched sources (and the
+patched model's tests).
 
 Every target takes `GRADE=1250` to work on the 1.25 GHz grade in
 `build/1250`; without it a target works on the 1.125 GHz design in
-`build`. `make final` continues through the clock tree, routing, the ECO
+`build`. `ECO=eco1` works on functional ECO 1 of that grade, in its
+`eco1/` build folder. `make final` continues through the clock tree, routing, the ECO
 stage and the finish to `build/flow/6_final.def` and the merged GDS.
 `make views` builds the hand-off views and checks the hand-off SDC (and,
 for the grade, compares its abstract with release 1.0's). `make signoff`
-rebuilds both configurations from a clean checkout, one after the other,
-and for each runs the whole sign-off, the project's own checks (scan shift
-through every chain, the four-state reset check, the SLVT share, the
-floorplan check, the views' failure cases, clock skew and insertion delay),
+rebuilds all four configurations from a clean checkout, one after the
+other (it also checks that both released layouts come out byte for byte
+as released, against `runs/release_defs.sha256`), and for each runs the
+whole sign-off, the project's own checks (scan shift through every chain,
+the four-state reset check on the RTL and on the final netlist, the SLVT
+share, the floorplan check, the views' failure cases, clock skew and
+insertion delay),
 the power by unit, the SRAM input paths and the release bars (`signoff run
 --release`), and packs the hand-off. `make glitch` runs the timed netlist
 simulation of the power record (1.125 GHz only). Each stage keeps a
@@ -203,11 +240,12 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `hb_pkg` sets `LANES` |
+| `eco/` | Patches of functional ECO 1 to the RTL, testbench, model and vectors |
 | `tb/` | The self-checking testbench, the reset, scan and timed-netlist benches, macro and clock-gate models |
 | `model/`, `tests/` | The Python reference model, its tests and the generated vectors |
 | `constraints/` | SDC for the `func` and `shift` modes and for the layout flow; `1250/` holds the grade's; `handoff/` holds the generated hand-off SDC (`handoff/1250/` the grade's) |
 | `flow/`, `scripts/` | One script per layout stage, the settings by stage (`settings_1250.tcl` for the grade), the checks, reports and pictures |
 | `tools/` | Tool commands, the synthesis script, the tools' versions and the committed views (`views/1250/` the grade's) |
-| `signoff/` | Sign-off configurations of both grades, the locked limits and open items |
+| `signoff/` | Sign-off configurations of both grades and of ECO 1 on each, the locked limits and open items |
 | `doc/` | Specification, interface, clocking, design review and integration notes |
 | `runs/` | Run table and records |
