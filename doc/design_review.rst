@@ -102,27 +102,26 @@ clock, the static drop, the die of 35,531.5 um2 and the scan shift at 10 ns.
 Functional ECO 1: tie flag
 --------------------------
 
-The plan's section on functional ECO 1 was reviewed by one reviewer, with
-the sign-off command's help on the frozen, equivalence and lock checks. No
-serious fault was found. The reviewer worked the tie rule through every
-arrangement of the 16 logits, and found that the flag stays aligned with its
-result when each tie flop shares its partner's enable. Building the trial
-ECO added E-1. The runs named below are those of the ECO configurations,
+The plan's section on functional ECO 1 was reviewed with the sign-off
+command's help on the frozen, equivalence and lock checks, and no serious
+fault was found. The tie rule was worked through every arrangement of the
+16 logits, and the flag stays aligned with its result when each tie flop
+shares its partner's enable. Building the trial ECO added E-1. The runs named below are those of the ECO configurations,
 ``hornbill_occ_eco1`` and ``hornbill_occ_1250_eco1``, and their figures are
 in the ECO's run record.
 
 ========  ==========  ===========================================  ==============================================  ==============================
 ID        Severity    Failing case                                 Fix                                             Covered by
 ========  ==========  ===========================================  ==============================================  ==============================
-DR-12     minor       Class 0 at 100 with classes 2 and 3 at 50    Directed cases for a tie dropped at levels 2,   Bench and mutant runs of
-                      must give ``tie`` = 0. A node that ORs the   3 and 4 and for logits that differ only in bit  ``hornbill_occ_eco1``: the
-                      ties of both sides, instead of the side it   31, in the model and the bench.                 ECO bench's directed tie
-                      keeps, sets the flag at level 2. The                                                         cases, and mutants on the
-                      level-3 case (classes 4 and 6 at 50) and a                                                   patched argmax
-                      detector that ignores bit 31 (class 0 at 0,
-                      class 1 at -2^31) also passed every case
-                      first planned, and random logits almost
-                      never tie.
+DR-12     minor       Class 0 at 100 with classes 2 and 3 at 50    Directed cases for a tie dropped at levels 2,   ECO bench runs ``argmax``
+                      must give ``tie`` = 0. A node that ORs the   3 and 4 and for logits that differ only in bit  and ``vectors``. Hand-made
+                      ties of both sides, instead of the side it   31, in the model and the bench.                 mutants (both sides' ties
+                      keeps, sets the flag at level 2. The                                                         ORed at every level and at
+                      level-3 case (classes 4 and 6 at 50) and a                                                   each level alone, bit 31
+                      detector that ignores bit 31 (class 0 at 0,                                                  ignored) each fail them, in a
+                      class 1 at -2^31) also passed every case                                                     scratch copy. The sign-off's
+                      first planned, and random logits almost                                                      drawn mutants hit none of the
+                      never tie.                                                                                   tie logic.
 DR-13     minor       The frozen ``placement`` item checks only    Goals ``cells_moved`` and ``cells_resized`` at  ECO sign-off: ``goals``
                       that no start cell moved or was removed. A   0 in each ECO configuration. The repair keeps   (``cells_moved`` and
                       repair that upsizes a logit flop to carry    every start cell dont_touch.                    ``cells_resized``) and
