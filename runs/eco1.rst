@@ -122,3 +122,39 @@ The scan shift check passed through all eight chains of each ECO netlist,
 and the floorplan check passed on each ECO layout with the chain spread
 allowed to grow by the seven new flops. With a spread of 4 the check fails
 on the 1.125 GHz ECO (``chain lengths differ by 5``), as it should.
+
+Testbench of the ECO
+--------------------
+
+The patched model and bench put the tie flag in bit 36 of every expected
+result, so every run checks it. ``test=argmax`` gains the directed cases
+(all 120 class pairs tied for the maximum and tied again below a winner,
+the drops at levels 2, 3 and 4 with the winner on either side, bit-31
+differences, the extreme logits, all 16 equal, 100 random sets of three
+values, 16 stall patterns that hold four results at once, and the first
+result after each of four resets). The patched vectors add 15 results, 8
+of them ties, and the ECO configurations' ``test=vectors`` run reads them
+(``+vectors=build/eco1/src/tests/cases``, 321 results). The sign-off's
+function checks on the patched sources passed (``bench`` 15 of 15,
+``coverage``, ``mutants`` with the one survivor ``rtl/hb_mlp.sv:209``
+carried over); none of its drawn mutants fell in the tie logic.
+
+Hand-made mutants, each run in a scratch copy against the patched bench:
+
+===========================================  ===============================
+Mutant                                       Runs that fail
+===========================================  ===============================
+Released RTL (tie always 0)                  ``argmax``, ``vectors``
+Both sides' ties ORed at every level         ``argmax``, ``vectors``, ``reset``
+The same at level 2 only                     ``argmax``, ``vectors``, ``reset``
+The same at level 3 only                     ``argmax``, ``vectors``, ``reset``
+The same at level 4 only                     ``argmax``, ``vectors``
+Equality that ignores bit 31                 ``argmax``, ``vectors``
+Output tie flop without reset                ``argmax``
+Skid register's tie bypassed                 ``argmax``
+===========================================  ===============================
+
+These mutants are not in the repository, and the configurations list no
+``[[fault]]`` that would plant them at every sign-off. The argmax's own
+``result_held`` assertion does not cover ``arg_tie``; the result sender's
+assertion on ``res_data`` covers bit 36.
