@@ -52,6 +52,8 @@ UNIT_PATTERNS = [(unit, re.compile(pattern + r"$")) for unit, pattern in UNIT_NA
 # nor do the cells that synthesis left at the top of the hierarchy.
 FLOW_NAME = re.compile(r"(rebuffer|hold|remap|input|output|load_slew|scan_en_buffer_)[\d_]+$")
 TOP_GLUE_NAME = re.compile(r"_\d+_(_\d+)?$")
+# top-level cells that a functional ECO adds (eco1_NNNN), attributed like glue
+ECO_TOP_NAME = re.compile(r"eco\d+_\d+$")
 PHYSICAL_CELL = re.compile(r"(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+$")
 
 # A buffer in front of a macro counts with the logic around the macro, so
@@ -249,7 +251,7 @@ def attribute(cells, pins):
         unit = unit_by_name(instance)
         if unit:
             owner[instance] = (unit, "name")
-        elif FLOW_NAME.match(instance) or TOP_GLUE_NAME.match(instance):
+        elif FLOW_NAME.match(instance) or TOP_GLUE_NAME.match(instance) or ECO_TOP_NAME.match(instance):
             pending.append(instance)
         else:
             raise InputError(f"{instance} ({cell}) has a name of no known kind")
