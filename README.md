@@ -18,25 +18,32 @@ middle channel, and the weight memory sits in the south-east corner. The
 1.25 GHz grade ([picture](doc/layout_routed_1250.png)) has the same
 floorplan.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 40d727b. It adds the 1.25 GHz grade as a second
-sign-off configuration and keeps the 1.125 GHz layout of release 1.0
-(commit 937bf4f): its final DEF is equal byte for byte. `make signoff`
-from a clean checkout of that commit rebuilt both configurations to the
-GDS and the hand-off views, ran both whole sign-offs, the project's own
-checks on each and the release bars on each, in 51 minutes (run
-`release_1.1`, [runs/release.rst](runs/release.rst)).
+Release 1.2 is commit 2b494cc. It adds functional ECO 1 (below) as two
+more sign-off configurations and keeps both released layouts: the final
+DEFs of the 1.125 GHz design and of the 1.25 GHz grade are equal byte for
+byte to releases 1.0 and 1.1. `make signoff` from a clean checkout of that
+commit rebuilt all four configurations to the GDS and the hand-off views,
+ran the four whole sign-offs, the project's own checks on each and the
+release bars on each, all passing (run `release_1.2`, [runs/release.rst](runs/release.rst);
+release 1.1's record is [runs/release_1.1.rst](runs/release_1.1.rst)).
+The target itself exited 1: the power split by unit stopped on the ECO's
+top-level cell names. That script was fixed after the release commit
+(b49f2f8) and passed in the same clone, so the ECO rows below are signed
+off on commit 2b494cc with the power split of b49f2f8.
 
 | Configuration | Status | Hand-off package |
 |---|---|---|
-| `hornbill_occ`, 1.125 GHz | **signed off**: SIGNOFF PASS (30 passed), release bars pass, own checks pass | `build/handoff/hornbill_occ_1.1` |
-| `hornbill_occ_1250`, 1.25 GHz | **signed off**: SIGNOFF PASS (30 passed), release bars pass, own checks pass | `build/1250/handoff/hornbill_occ_1250_1.1` |
+| `hornbill_occ`, 1.125 GHz | **signed off**: SIGNOFF PASS (30 passed), release bars pass, own checks pass | `build/handoff/hornbill_occ_1.2` |
+| `hornbill_occ_1250`, 1.25 GHz | **signed off**: SIGNOFF PASS (30 passed), release bars pass, own checks pass | `build/1250/handoff/hornbill_occ_1250_1.2` |
+| `hornbill_occ_eco1`, 1.125 GHz with the tie flag | **signed off**: SIGNOFF PASS (31 passed), release bars pass, own checks pass | `build/eco1/handoff/hornbill_occ_eco1_1.2` |
+| `hornbill_occ_1250_eco1`, 1.25 GHz with the tie flag | **signed off**: SIGNOFF PASS (31 passed), release bars pass, own checks pass | `build/1250/eco1/handoff/hornbill_occ_1250_eco1_1.2` |
 
 Each package holds the GDS, LEF, SS and FF timing models, netlist, SPEF,
 the SDC of each mode and corner, the interface and integration notes and
 the sign-off record, with a checksum list. The integration notes, with
-what differs for the 1.25 GHz grade, are in
+what differs for the 1.25 GHz grade and what changes with ECO 1, are in
 [doc/integration.rst](doc/integration.rst).
 
 ## Functional ECO 1 (release 1.2)
@@ -60,7 +67,7 @@ the grade) and 7 scan flops, where 32-bit equality detectors took 868 and
 failed timing by loading start nets (specification, Functional ECO 1: tie
 flag; [runs/eco1.rst](runs/eco1.rst)).
 
-| Figure (runs `eco1_signoff`, `eco1_1250_signoff`) | 1.125 GHz ECO | 1.25 GHz ECO |
+| Figure (run `release_1.2`) | 1.125 GHz ECO | 1.25 GHz ECO |
 |---|---|---|
 | Setup at SS, hold at FF | +33.8 ps (new `arg_tie` path), +12.7 ps | +23.8 ps (new `arg_tie` path), +12.2 ps |
 | Cells added, removed, moved, resized | 207, 0, 0, 0 | 237, 0, 0, 0 |
@@ -68,6 +75,7 @@ flag; [runs/eco1.rst](runs/eco1.rst)).
 | Placed cells | 50,318 | 54,372 |
 | Power at TT (estimate) | 62.25 mW | 68.63 mW |
 | Static IR drop (estimate) | 1.93% on VSS | 2.29% on VSS |
+| SLVT share of the final netlist | 6.43% | 15.07% |
 | Scan chain lengths | 1049 to 1054 | 1049 to 1055 |
 
 ## Targets and results
@@ -76,7 +84,8 @@ Every figure comes from run `release_1.1` (the sign-off command's report of
 each configuration, or the project's check or script named) unless another
 run is named. Its 1.125 GHz figures equal those of run `release_1.0`, and
 its 1.25 GHz figures those of the working-folder run `grade_signoff`, since
-the final DEFs are the same.
+the final DEFs are the same. Run `release_1.2` rebuilt both final DEFs
+byte for byte and gave the same sign-off figures.
 
 | Target | Required | 1.125 GHz | 1.25 GHz |
 |---|---|---|---|
