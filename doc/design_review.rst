@@ -114,14 +114,18 @@ in the ECO's run record.
 ID        Severity    Failing case                                 Fix                                             Covered by
 ========  ==========  ===========================================  ==============================================  ==============================
 DR-12     minor       Class 0 at 100 with classes 2 and 3 at 50    Directed cases for a tie dropped at levels 2,   ECO bench runs ``argmax``
-                      must give ``tie`` = 0. A node that ORs the   3 and 4 and for logits that differ only in bit  and ``vectors``. Hand-made
+                      must give ``tie`` = 0. A node that ORs the   3 and 4 and for logits that differ only in bit  and ``vectors``. Six tie
                       ties of both sides, instead of the side it   31, in the model and the bench.                 mutants (both sides' ties
-                      keeps, sets the flag at level 2. The                                                         ORed at every level and at
-                      level-3 case (classes 4 and 6 at 50) and a                                                   each level alone, bit 31
-                      detector that ignores bit 31 (class 0 at 0,                                                  ignored) each fail them, in a
-                      class 1 at -2^31) also passed every case                                                     scratch copy. The sign-off's
-                      first planned, and random logits almost                                                      drawn mutants hit none of the
-                      never tie.                                                                                   tie logic.
+                      keeps, sets the flag at level 2. The                                                         ORed at level 2, 3 or 4 alone,
+                      level-3 case (classes 4 and 6 at 50) and a                                                   bit 31 ignored, the skid
+                      detector that ignores bit 31 (class 0 at 0,                                                  register's tie bypassed, the
+                      class 1 at -2^31) also passed every case                                                     output tie flop without reset)
+                      first planned, and random logits almost                                                      are ``[[fault]]`` entries of
+                      never tie.                                                                                   both ECO configurations, and
+                                                                                                                   each fails ``argmax`` (run
+                                                                                                                   ``faults_1.2.1``). The
+                                                                                                                   sign-off's drawn mutants hit
+                                                                                                                   none of the tie logic.
 DR-13     minor       The frozen ``placement`` item checks only    Goals ``cells_moved`` and ``cells_resized`` at  ECO sign-off: ``goals``
                       that no start cell moved or was removed. A   0 in each ECO configuration. The repair keeps   (``cells_moved`` and
                       repair that upsizes a logit flop to carry    every start cell dont_touch.                    ``cells_resized``) and

@@ -114,3 +114,34 @@ reason = "the result format holds eleven zero bits between the tie flag and the 
 what = "unread_input"
 names = ["qry_data[52]", "qry_data[53]", "qry_data[54]", "qry_data[55]", "qry_data[56]", "qry_data[57]", "qry_data[58]", "qry_data[59]"]
 reason = "no packet kind has a field in bits 59 to 52 of the query stream, which are ignored"
+
+# tie flag mutants on the patched RTL
+# A level-2 node ORs both inputs' ties
+[[fault]]
+patch = "tests/cases/faults/tie_or_level2.patch"
+fails = "bench:run/test=argmax,seed=8"
+
+# A level-3 node ORs both inputs' ties
+[[fault]]
+patch = "tests/cases/faults/tie_or_level3.patch"
+fails = "bench:run/test=argmax,seed=8"
+
+# The last node ORs both inputs' ties
+[[fault]]
+patch = "tests/cases/faults/tie_or_level4.patch"
+fails = "bench:run/test=argmax,seed=8"
+
+# Equality ignores the sign bit
+[[fault]]
+patch = "tests/cases/faults/tie_equal_bit31.patch"
+fails = "bench:run/test=argmax,seed=8"
+
+# A result from the skid register takes the next result's tie
+[[fault]]
+patch = "tests/cases/faults/tie_skid_bypass.patch"
+fails = "bench:run/test=argmax,seed=8"
+
+# Output tie flop without reset
+[[fault]]
+patch = "tests/cases/faults/tie_no_reset.patch"
+fails = "bench:run/test=argmax,seed=8"
