@@ -67,7 +67,7 @@ FUNC_PERIOD_PS := $(shell sed -n 's/^set clock_period \([0-9]*\)$$/\1/p' $(SYNTH
 PNR_RUN ?= $(error PNR_RUN is not set, tools/tools.mk gives it)
 
 .PHONY: all ci model_tests eco_model_tests signoff_function signoff_early equiv_placed floorplan power_grid scan_swap global_place place \
-  cts route eco final gds clock_reports picture picture_routed check_floorplan check_floorplan_cases FORCE
+  cts route eco final gds clock_reports picture picture_routed picture_eco check_floorplan check_floorplan_cases FORCE
 all: place
 
 # Continuous integration
@@ -244,6 +244,26 @@ $(eval $(call layout_picture,6_final,$(FLOW_DIR)/layout_routed.png))
 picture: $(FLOW_DIR)/layout.png
 picture_routed: $(FLOW_DIR)/layout_routed.png
 
+# An ECO's new cells, marked on its routed layout, whose copy in doc/ the ECO
+# record shows. It reads the finished DEFs of the ECO and of its start and
+# builds neither. Highlights are drawn only in the GUI, where an image can be
+# saved offscreen only for a given area, which the script gives.
+ifneq ($(ECO),)
+ECO_PICTURE := $(ROOT)/doc/$(ECO)$(if $(GRADE),_$(GRADE))_layout.png
+$(FLOW_DIR)/layout_eco.png: $(FLOW_DIR)/6_final.def $(ECO_BASE_DIR)/6_final.def $(ROOT)/scripts/eco_picture.tcl
+	@mkdir -p $(FLOW_DIR)/logs
+	rm -f $@
+	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(FLOW_DIR)/6_final.def > $(FLOW_DIR)/6_final_eco_picture.def
+	cd $(FLOW_DIR) && QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/6_final_eco_picture.def \
+	  START_DEF=$(ECO_BASE_DIR)/6_final.def LAYOUT_PNG=$@ \
+	  openroad -gui -no_init -no_splash -exit $(ROOT)/scripts/eco_picture.tcl > $(FLOW_DIR)/logs/eco_picture.log 2>&1
+	@test -s $@
+	@grep '^new cells' $(FLOW_DIR)/logs/eco_picture.log
+
+picture_eco: $(FLOW_DIR)/layout_eco.png
+	cp $< $(ECO_PICTURE)
+endif
+
 # An ECO keeps its base's floorplan and is held to it with its final layout.
 ifeq ($(ECO),)
 check_floorplan: $(FLOW_DIR)/5_detail_place.stamp
@@ -301,7 +321,8 @@ scan_check:
 # 1.125 GHz design, the 1.25 GHz grade, and functional ECO 1 on each. The
 # two released layouts must come out as released, byte for byte (their
 # final DEFs' checksums in runs/release_defs.sha256), since each ECO
-# starts from one of them. For each, signoff_config rebuilds
+# starts from one of them, and so must the ECO layouts of release 1.2
+# (runs/release_eco_defs.sha256). For each, signoff_config rebuilds
 # what changed up to the GDS and the views, runs the whole sign-off, the
 # project's own checks, the power split and the release bars, and packs
 # the hand-off. Every part runs even when an earlier one fails, and the
@@ -316,6 +337,7 @@ signoff:
 	(cd $(ROOT) && sha256sum -c runs/release_defs.sha256) || status=1; \
 	$(MAKE) -f $(ROOT)/Makefile GRADE= ECO=eco1 signoff_config || status=1; \
 	$(MAKE) -f $(ROOT)/Makefile GRADE=1250 ECO=eco1 signoff_config || status=1; \
+	(cd $(ROOT) && sha256sum -c runs/release_eco_defs.sha256) || status=1; \
 	echo "all four configurations: exit $$status"; exit $$status
 
 signoff_config: final views
@@ -398,24 +420,30 @@ glitch: $(FLOW_DIR)/6_final.stamp
 	python3 $(ROOT)/scripts/timed_toggles.py $(GLITCH_DIR)/timed.vcd --nets $(GLITCH_DIR)/timed_nets.tsv
 	python3 $(ROOT)/scripts/timed_toggles.py $(GLITCH_DIR)/untimed.vcd --nets $(GLITCH_DIR)/timed_nets.tsv
 
-# Hand-off package: views, constraints by mode and corner, integration notes
-# and the sign-off record, with a checksum list.
-RELEASE := 1.2
+# Hand-off package: views, constraints by mode and corner, integration notes,
+# the summary and reports of the run that built it, and a checksum list. The
+# committed run records describe earlier runs, so only the ones that explain
+# a configuration (power, grade, ECO) go in, under records/.
+RELEASE := 1.2.1
 HANDOFF_DIR := $(BUILD)/handoff/$(CONFIG)_$(RELEASE)
 handoff:
 	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/views $(HANDOFF_DIR)/constraints $(HANDOFF_DIR)/signoff
+	mkdir -p $(HANDOFF_DIR)/views $(HANDOFF_DIR)/constraints $(HANDOFF_DIR)/signoff $(HANDOFF_DIR)/records
 	cp $(addprefix $(VIEWS_DIR)/,hornbill_occ.gds hornbill_occ.lef hornbill_occ_ss.lib hornbill_occ_ff.lib \
 	  hornbill_occ.v hornbill_occ.spef) $(HANDOFF_DIR)/views/
 	cp $(addprefix $(VIEWS_DIR)/,$(HANDOFF_SDCS)) $(HANDOFF_DIR)/constraints/
 	cp $(ROOT)/doc/integration.rst $(ROOT)/doc/interface.rst $(HANDOFF_DIR)/
 	cp $(SIGNOFF_OUT)/$(CONFIG)/report.json $(SIGNOFF_OUT)/$(CONFIG).txt $(SIGNOFF_OUT)/$(CONFIG)_release.txt \
 	  $(SIGNOFF_OUT)/project_checks.txt $(SIGNOFF_OUT)/power_by_unit.txt $(SIGNOFF_OUT)/sram_paths.txt \
-	  $(addprefix $(ROOT)/runs/,signoff.csv release.rst power.rst $(if $(GRADE),grade_$(GRADE).rst) \
-	    $(if $(ECO),$(ECO).rst)) \
-	  $(HANDOFF_DIR)/signoff/
-	cd $(HANDOFF_DIR) && git -C $(ROOT) describe --always --dirty --abbrev=12 > COMMIT && \
-	  find . -type f ! -name SHA256SUMS | LC_ALL=C sort | xargs sha256sum > SHA256SUMS
+	  $(addprefix $(VIEWS_DIR)/,$(HANDOFF_REPORTS)) $(HANDOFF_DIR)/signoff/
+	cp $(addprefix $(ROOT)/runs/,power.rst $(if $(GRADE),grade_$(GRADE).rst) $(if $(ECO),$(ECO).rst)) \
+	  $(HANDOFF_DIR)/records/
+	git -C $(ROOT) describe --always --dirty --abbrev=12 > $(HANDOFF_DIR)/COMMIT
+	python3 $(ROOT)/scripts/package_summary.py --config $(CONFIG) --commit "$$(cat $(HANDOFF_DIR)/COMMIT)" \
+	  --report $(SIGNOFF_OUT)/$(CONFIG)/report.json --whole-log $(SIGNOFF_OUT)/$(CONFIG).txt \
+	  --release-log $(SIGNOFF_OUT)/$(CONFIG)_release.txt --checks-log $(SIGNOFF_OUT)/project_checks.txt \
+	  --out $(HANDOFF_DIR)/SUMMARY.rst
+	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | LC_ALL=C sort | xargs sha256sum > SHA256SUMS
 	@echo "hand-off package: $(HANDOFF_DIR) ($$(wc -l < $(HANDOFF_DIR)/SHA256SUMS) files)"
 
 # Hand-off views
@@ -424,7 +452,10 @@ handoff:
 # slow session also writes the abstract. The hand-off SDC of each mode and
 # corner writes out the clock arrival that the signed-off port budgets count
 # from, and must give every port the signed-off slack in a timer session that
-# reads only the views and the kit's libraries.
+# reads only the views and the kit's libraries. Each timing model, read by a
+# top in place of the netlist, must then give every port the flat netlist's
+# slack under the same SDC, within the tolerance of
+# scripts/check_model_correlation.py.
 VIEWS_DIR := $(BUILD)/views
 PORTS_DIR := $(VIEWS_DIR)/ports
 STA ?= sta -no_splash -exit
@@ -439,12 +470,20 @@ port_timing = TREE_BUILT=$(4) VIEW_CORNER=$(2) VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$
   $(STA) $(ROOT)/scripts/port_timing.tcl > $(basename $(3)).log 2>&1 \
   || { grep -E "^Error" $(basename $(3)).log | tail -3; exit 1; }
 
+# Port slacks of a timing model in a top: $(call model_timing,LIB,SDC,CORNER,REPORT)
+MODELS_DIR := $(VIEWS_DIR)/models
+model_timing = VIEW_CORNER=$(3) MODEL_LIB=$(1) VIEW_SDC=$(2) PORT_REPORT=$(4) \
+  $(STA) $(ROOT)/scripts/model_timing.tcl > $(basename $(4)).log 2>&1 \
+  || { grep -E "^Error" $(basename $(4)).log | tail -3; exit 1; }
+model_cases = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),--case \
+  "$(mode) $(if $(filter slow,$(corner)),SS,FF)" $(PORTS_DIR)/handoff_$(mode)_$(corner).txt $(MODELS_DIR)/$(mode)_$(corner).txt))
+
 # Committed copies, compared with each build by sign-off
 COMMITTED_VIEWS := $(ROOT)/tools/views$(if $(GRADE),/$(GRADE))$(if $(ECO),/$(ECO))
 HANDOFF_SDC_DIR := $(ROOT)/constraints/handoff$(if $(GRADE),/$(GRADE))$(if $(ECO),/$(ECO))
 HANDOFF_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(CONFIG)_$(mode)_$(call view_tag,$(corner)).sdc))
 
-.PHONY: views handoff_sdc check_views check_handoff_sdc check_views_cases update_views
+.PHONY: views handoff_sdc check_views check_handoff_sdc check_model_timing check_views_cases update_views
 views: $(FLOW_DIR)/6_final.stamp $(FLOW_DIR)/6_final.gds.stamp
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)/logs
@@ -482,7 +521,7 @@ handoff_sdc:
 # A speed grade and an ECO keep the slot of release 1.0: the abstract must
 # have the committed 1.125 GHz abstract's size and every pin's layer and
 # shapes.
-check_views: check_handoff_sdc
+check_views: check_handoff_sdc check_model_timing
 	$(CHECK_VIEWS) --lef $(VIEWS_DIR)/hornbill_occ.lef
 	$(if $(GRADE)$(ECO),python3 $(ROOT)/scripts/compare_lef_pins.py --reference $(RELEASE_LEF) --lef $(VIEWS_DIR)/hornbill_occ.lef)
 
@@ -501,9 +540,26 @@ check_handoff_sdc:
 	    || status=1; \
 	done; done; exit $$status
 
+# The wrapper that each session writes beside its report stands for the top.
+# The comparison reads the flat reports of check_handoff_sdc.
+check_model_timing:
+	rm -rf $(MODELS_DIR)
+	mkdir -p $(MODELS_DIR)
+	@pids=""; \
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  tag=$$( [ $$corner = slow ] && echo ss || echo ff ); \
+	  ( $(call model_timing,$(VIEWS_DIR)/hornbill_occ_$$tag.lib,$(VIEWS_DIR)/$(CONFIG)_$${mode}_$$tag.sdc,$$corner,$(MODELS_DIR)/$${mode}_$$corner.txt) ) & \
+	  pids="$$pids $$!"; \
+	done; done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	python3 $(ROOT)/scripts/check_model_correlation.py $(model_cases) --out $(VIEWS_DIR)/model_correlation.txt \
+	  || status=1; \
+	exit $$status
+
 # The checks must fail on a broken copy: an abstract that lacks one port's
-# pin, a hand-off SDC that lacks the budget of one port, and for a speed
-# grade an abstract with one pin moved.
+# pin, a hand-off SDC that lacks the budget of one port, an SS timing model
+# with one arc 2 ps faster, and for a speed grade an abstract with one pin
+# moved.
 check_views_cases:
 	rm -rf $(BUILD)/views_scratch
 	mkdir -p $(BUILD)/views_scratch
@@ -515,6 +571,8 @@ check_views_cases:
 	$(call port_timing,$(BUILD)/views_scratch/budget_removed.sdc,slow,$(BUILD)/views_scratch/budget_removed.txt,0)
 	! python3 $(ROOT)/scripts/check_handoff_sdc.py --sdc $(BUILD)/views_scratch/budget_removed.sdc \
 	  --signoff $(PORTS_DIR)/signoff_func_slow.txt --handoff $(BUILD)/views_scratch/budget_removed.txt
+	cd $(ROOT) && VIEWS_DIR=$(VIEWS_DIR) SDC=$(VIEWS_DIR)/$(CONFIG)_func_ss.sdc FLAT_REPORT=$(PORTS_DIR)/handoff_func_slow.txt \
+	  CASE_DIR=$(BUILD)/views_scratch STA="$(STA)" bash tests/cases/model_arc_changed.sh
 	$(if $(GRADE)$(ECO),cd $(ROOT) && GRADE_LEF=$(VIEWS_DIR)/hornbill_occ.lef REFERENCE_LEF=$(RELEASE_LEF) \
 	  CASE_DIR=$(BUILD)/views_scratch bash tests/cases/lef_pin_moved.sh)
 

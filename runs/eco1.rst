@@ -123,6 +123,31 @@ and the floorplan check passed on each ECO layout with the chain spread
 allowed to grow by the seven new flops. With a spread of 4 the check fails
 on the 1.125 GHz ECO (``chain lengths differ by 5``), as it should.
 
+Where the new cells went
+------------------------
+
+The pictures below show the new cells in pink over the dimmed routed
+layouts. They are the instances of each ECO layout that its start layout
+lacks, fill aside (207 at 1.125 GHz, 237 at 1.25 GHz). Run
+``pictures_1.2.1`` drew them with ``make ECO=eco1 picture_eco`` and ``make
+GRADE=1250 ECO=eco1 picture_eco`` from the final DEFs of run
+``release_1.2``.
+
+.. image:: ../doc/eco1_layout.png
+   :alt: ECO 1 at 1.125 GHz with its new cells marked
+
+At 1.125 GHz the new logic went among the argmax cells in the south-east
+of the core, west and north of the weight macro (x 151 to 213 um, y 8 to
+83 um). The result sender's two tie flops sit with its port registers near
+the south edge (x 158 and 169 um, y 10 and 12 um).
+
+.. image:: ../doc/eco1_1250_layout.png
+   :alt: ECO 1 at 1.25 GHz with its new cells marked
+
+The grade placed its argmax further west, so its new cells sit in the
+middle of the south half (x 76 to 146 um, y 7 to 45 um), again with the
+result sender's tie flops near the south edge (y 11 and 19 um).
+
 Testbench of the ECO
 --------------------
 
@@ -139,7 +164,7 @@ function checks on the patched sources passed (``bench`` 15 of 15,
 ``coverage``, ``mutants`` with the one survivor ``rtl/hb_mlp.sv:209``
 carried over); none of its drawn mutants fell in the tie logic.
 
-Hand-made mutants, each run in a scratch copy against the patched bench:
+Hand-made mutants, first run in a scratch copy against the patched bench:
 
 ===========================================  ===============================
 Mutant                                       Runs that fail
@@ -154,7 +179,47 @@ Output tie flop without reset                ``argmax``
 Skid register's tie bypassed                 ``argmax``
 ===========================================  ===============================
 
-These mutants are not in the repository, and the configurations list no
-``[[fault]]`` that would plant them at every sign-off. The argmax's own
-``result_held`` assertion does not cover ``arg_tie``; the result sender's
-assertion on ``res_data`` covers bit 36.
+The argmax's own ``result_held`` assertion does not cover ``arg_tie``, but
+the result sender's assertion on ``res_data`` covers bit 36.
+
+Six of these mutants are now ``[[fault]]`` entries of both ECO
+configurations, so the ``faults`` check plants them at every sign-off. Each
+is a patch in ``tests/cases/faults`` on the patched RTL in
+``build/eco1/src/rtl``. The sign-off copies the project and its build
+folder as real folders before it patches, so the patch reaches the RTL
+that the bench reads and no build step is needed. Note that ``patch``
+will not follow the ``build`` link in the working folder itself. Every
+fault must fail the ``argmax`` run (``bench:run/test=argmax,seed=8``),
+the one run that all six fail. The tie flag stuck at 0 and the ORs at
+every level are left out, because any tie case or any of the three
+single-level faults already catches them.
+
+=====================  =====================================  ==============  ==============
+Fault                  Mutant                                 Errors at       Errors at
+                                                              1.125 GHz       1.25 GHz
+=====================  =====================================  ==============  ==============
+``tie_or_level2``      Both sides' ties ORed at level 2 only  21              21
+``tie_or_level3``      The same at level 3 only               21              21
+``tie_or_level4``      The same at level 4 only               21              21
+``tie_equal_bit31``    Equality that ignores bit 31           21              21
+``tie_skid_bypass``    Skid register's tie bypassed           12              12
+``tie_no_reset``       Output tie flop without reset          21              21
+=====================  =====================================  ==============  ==============
+
+Run ``faults_1.2.1`` (``signoff run ... --only faults`` on each ECO
+configuration, 3 cores) caught every fault in both, after the whole bench
+had passed on the unpatched copy (15 of 15 items). The error counts above
+are those of the ``argmax`` run, which the bench ends once it has counted
+more than 20. Two of the report's lines at 1.125 GHz, wrapped::
+
+    pass tie_or_level2: caught by bench:run/test=argmax,seed=8: BENCH FAIL argmax with 21 errors,
+      after: ERROR argmax cycle 1018: tag 9c4a: expected tag 9c4a class 1 tie 0 logit -1,
+      got tag 9c4a class 1 tie 1 logit -1 (bits 47:37 000)
+    pass tie_no_reset: caught by bench:run/test=argmax,seed=8: BENCH FAIL argmax with 21 errors,
+      after: ERROR argmax cycle 203449: res_data 0000000000000000 changed to 0000001000000000
+      while res_valid is low
+
+The check took 549 s at 1.125 GHz and 562 s at 1.25 GHz. Each fault's run
+takes about three minutes, as long as the unpatched bench's twelve runs,
+so most of it is the build of the patched bench. Three ran at a time, so the check adds about nine minutes to every
+sign-off of each ECO configuration at that core count.
