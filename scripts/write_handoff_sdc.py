@@ -6,19 +6,29 @@ import re
 import sys
 from pathlib import Path
 
-# Mode settings, as the project's constraints set them
+# Mode settings. The function mode holds scan_en as the project's constraints
+# do. The shift mode leaves it free, unlike the sign-off constraints, because
+# OpenSTA, which the NPU top times with, would otherwise leave every register
+# behind a clock gate unclocked.
 MODES = {
     "func": {
         "period": 889,
         "scan_en": 0,
         "title": "function mode at {ghz} GHz",
-        "case": "The NPU top holds scan_en low outside test.",
+        "case": ["The NPU top holds scan_en low outside test."],
     },
     "shift": {
         "period": 10000,
-        "scan_en": 1,
+        "scan_en": None,
         "title": "scan shift at 100 MHz on the core clock port",
-        "case": "The tester holds scan_en high for the whole shift.",
+        "case": [
+            "The tester holds scan_en high for the whole shift, but it gets no case",
+            "analysis here. Held at 1, it makes OpenSTA drop the clock gates' CLK to",
+            "GCLK arc that carries the rising edge, so every register behind a gate",
+            "would be left unclocked. Left free, scan_en is timed as an input like the",
+            "other scan ports, and the registers are timed at the shift clock with",
+            "either value of it.",
+        ],
     },
 }
 
@@ -85,8 +95,11 @@ def main():
         "set_propagated_clock [get_clocks core_clk]",
         "",
         "# mode",
-        f"# {mode['case']}",
-        f"set_case_analysis {mode['scan_en']} [get_ports scan_en]",
+        *(f"# {line}" for line in mode["case"]),
+    ]
+    if mode["scan_en"] is not None:
+        lines.append(f"set_case_analysis {mode['scan_en']} [get_ports scan_en]")
+    lines += [
         "",
         "# on-chip variation",
         "set_timing_derate -early 0.95 -cell_delay -net_delay",
