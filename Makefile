@@ -343,7 +343,7 @@ signoff:
 signoff_config: final views
 	@mkdir -p $(SIGNOFF_OUT)
 	@cd $(ROOT) && status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(CONFIG) > $(SIGNOFF_OUT)/$(CONFIG).txt 2>&1 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/$(CONFIG) > $(SIGNOFF_OUT)/$(CONFIG).txt 2>&1 || status=1; \
 	cat $(SIGNOFF_OUT)/$(CONFIG).txt; \
 	$(MAKE) -f $(ROOT)/Makefile project_checks > $(SIGNOFF_OUT)/project_checks.txt 2>&1 || status=1; \
 	cat $(SIGNOFF_OUT)/project_checks.txt; \
@@ -351,11 +351,12 @@ signoff_config: final views
 	cat $(SIGNOFF_OUT)/power_by_unit.txt; \
 	$(MAKE) -s -f $(ROOT)/Makefile sram_paths > $(SIGNOFF_OUT)/sram_paths.txt 2>&1 || status=1; \
 	cat $(SIGNOFF_OUT)/sram_paths.txt; \
-	$(MAKE) -f $(ROOT)/Makefile release_bars || status=1; \
 	$(MAKE) -f $(ROOT)/Makefile handoff || status=1; \
 	echo "$(CONFIG): project checks and sign-off: exit $$status"; exit $$status
 
-# The release bars: nothing may be open.
+# The release bars alone: nothing may be open. make signoff runs the whole
+# sign-off with these bars once, since such a run is the whole sign-off with
+# no open item allowed.
 release_bars:
 	@mkdir -p $(SIGNOFF_OUT)
 	@cd $(ROOT) && status=0; \
@@ -375,6 +376,7 @@ project_checks:
 	python3 $(ROOT)/scripts/vt_share.py $(FLOW_DIR)/6_final.v || status=1; \
 	$(MAKE) -f $(ROOT)/Makefile check_floorplan || status=1; \
 	$(MAKE) -f $(ROOT)/Makefile check_views_cases || status=1; \
+	$(MAKE) -f $(ROOT)/Makefile shift_coverage_cases || status=1; \
 	$(MAKE) -f $(ROOT)/Makefile clock_reports || status=1; \
 	grep -h FIGURE $(FLOW_DIR)/reports/6_final_clock.rpt || status=1; \
 	echo "$(CONFIG): project checks: exit $$status"; exit $$status
@@ -392,6 +394,76 @@ sram_paths:
 	    > $(SRAM_PATHS_DIR)/$$corner.log 2>&1 || { grep -E "^Error" $(SRAM_PATHS_DIR)/$$corner.log; exit 1; }; \
 	  grep '^SRAM inputs' $(SRAM_PATHS_DIR)/$$corner.log; \
 	done
+
+# Shift-mode coverage of the hand-off SDC at SS and FF: OpenSTA, as a top
+# timing the block flat reads it, must time every register (flops, memories
+# and clock gates) and every scan port. The reports go with the views.
+SHIFT_CASES_DIR := $(BUILD)/shift_coverage_cases
+# $(call shift_coverage,SDC,CORNER,REPORT,LOG)
+shift_coverage = VIEW_CORNER=$(2) VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(1) COVERAGE_REPORT=$(3) \
+  $(STA) $(ROOT)/scripts/shift_coverage.tcl > $(4) 2>&1
+.PHONY: shift_coverage shift_coverage_cases scan_en_settle
+shift_coverage:
+	rm -f $(VIEWS_DIR)/shift_coverage_*.txt
+	mkdir -p $(VIEWS_DIR)/logs
+	@pids=""; \
+	for corner in $(VIEW_CORNERS); do \
+	  tag=$$( [ $$corner = slow ] && echo ss || echo ff ); \
+	  ( $(call shift_coverage,$(VIEWS_DIR)/$(CONFIG)_shift_$$tag.sdc,$$corner,$(VIEWS_DIR)/shift_coverage_$$tag.txt,$(VIEWS_DIR)/logs/shift_coverage_$$tag.log) ) & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for tag in ss ff; do \
+	  grep -h '^SHIFT COVERAGE' $(VIEWS_DIR)/shift_coverage_$$tag.txt 2>/dev/null \
+	    || { grep -h '^Error' $(VIEWS_DIR)/logs/shift_coverage_$$tag.log; echo "shift coverage, $$tag: no report"; status=1; }; \
+	done; exit $$status
+
+# The coverage check must fail on the shift-mode SDC of release 1.2, which
+# held scan_en at 1, and name scan_en and the registers behind the clock
+# gates. The hand-off SDC check must then refuse scan_en's slack, which only
+# a file that leaves scan_en free may add.
+shift_coverage_cases:
+	rm -rf $(SHIFT_CASES_DIR)
+	mkdir -p $(SHIFT_CASES_DIR)
+	! $(call shift_coverage,$(ROOT)/tests/cases/shift_scan_en_held.sdc,slow,$(SHIFT_CASES_DIR)/scan_en_held.txt,$(SHIFT_CASES_DIR)/scan_en_held.log)
+	grep '^SHIFT COVERAGE FAIL' $(SHIFT_CASES_DIR)/scan_en_held.txt
+	grep '^untimed port scan_en: held at 1 by case analysis' $(SHIFT_CASES_DIR)/scan_en_held.txt
+	grep -c ': no rising clock edge at' $(SHIFT_CASES_DIR)/scan_en_held.txt
+	! python3 $(ROOT)/scripts/check_handoff_sdc.py --sdc $(ROOT)/tests/cases/shift_scan_en_held.sdc \
+	  --signoff $(PORTS_DIR)/signoff_shift_slow.txt --handoff $(PORTS_DIR)/handoff_shift_slow.txt
+
+# Settle and hold time of scan_en at its SE loads under the hand-off
+# shift-mode SDC at SS and FF, and the window that they leave a tester in the
+# shift and the function period
+scan_en_settle:
+	rm -f $(VIEWS_DIR)/scan_en_settle*.txt
+	mkdir -p $(VIEWS_DIR)/logs
+	@pids=""; \
+	for corner in $(VIEW_CORNERS); do \
+	  tag=$$( [ $$corner = slow ] && echo ss || echo ff ); \
+	  ( VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEWS_DIR)/$(CONFIG)_shift_$$tag.sdc \
+	    SETTLE_REPORT=$(VIEWS_DIR)/scan_en_settle_$$tag.txt $(STA) $(ROOT)/scripts/scan_en_settle.tcl \
+	    > $(VIEWS_DIR)/logs/scan_en_settle_$$tag.log 2>&1 \
+	    || { grep -h '^Error' $(VIEWS_DIR)/logs/scan_en_settle_$$tag.log; exit 1; } ) & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+	awk -v config=$(CONFIG) -v function_period=$(FUNC_PERIOD_PS) ' \
+	  /^corner / { corner = ($$2 == "slow") ? "SS" : "FF" } \
+	  /^period / { period = $$2 } \
+	  /^settle / { settles++; if (settles == 1 || $$2 > settle) { settle = $$2; settle_corner = corner } } \
+	  /^hold / { holds++; if (holds == 1 || $$2 > hold) { hold = $$2; hold_corner = corner } } \
+	  END { \
+	    if (settles != 2 || holds != 2 || period == "" || function_period == "") { \
+	      print "scan_en settle: a figure is missing" > "/dev/stderr"; exit 1 } \
+	    printf "SCAN_EN SETTLE %s: settle %.1f ps before a clock edge (%s), hold %.1f ps after one (%s), " \
+	      "window %.1f ps of the %d ps shift period and %.1f ps of the %d ps function period\n", \
+	      config, settle, settle_corner, hold, hold_corner, period - settle - hold, period, \
+	      function_period - settle - hold, function_period }' \
+	  $(VIEWS_DIR)/scan_en_settle_ss.txt $(VIEWS_DIR)/scan_en_settle_ff.txt > $(VIEWS_DIR)/scan_en_settle.txt \
+	  || { rm -f $(VIEWS_DIR)/scan_en_settle.txt; exit 1; }
+	cat $(VIEWS_DIR)/scan_en_settle_ss.txt $(VIEWS_DIR)/scan_en_settle_ff.txt >> $(VIEWS_DIR)/scan_en_settle.txt
+	@grep -h '^scan_en at\|^SCAN_EN SETTLE' $(VIEWS_DIR)/scan_en_settle.txt
 
 # Power by unit from the sign-off run's per-instance power, and the clock
 # gates' enable duty from its activity
@@ -425,6 +497,7 @@ glitch: $(FLOW_DIR)/6_final.stamp
 # committed run records describe earlier runs, so only the ones that explain
 # a configuration (power, grade, ECO) go in, under records/.
 RELEASE := 1.2.1
+HANDOFF_REPORTS := model_correlation.txt shift_coverage_ss.txt shift_coverage_ff.txt scan_en_settle.txt
 HANDOFF_DIR := $(BUILD)/handoff/$(CONFIG)_$(RELEASE)
 handoff:
 	rm -rf $(HANDOFF_DIR)
@@ -433,15 +506,15 @@ handoff:
 	  hornbill_occ.v hornbill_occ.spef) $(HANDOFF_DIR)/views/
 	cp $(addprefix $(VIEWS_DIR)/,$(HANDOFF_SDCS)) $(HANDOFF_DIR)/constraints/
 	cp $(ROOT)/doc/integration.rst $(ROOT)/doc/interface.rst $(HANDOFF_DIR)/
-	cp $(SIGNOFF_OUT)/$(CONFIG)/report.json $(SIGNOFF_OUT)/$(CONFIG).txt $(SIGNOFF_OUT)/$(CONFIG)_release.txt \
+	cp $(SIGNOFF_OUT)/$(CONFIG)/report.json $(SIGNOFF_OUT)/$(CONFIG).txt \
 	  $(SIGNOFF_OUT)/project_checks.txt $(SIGNOFF_OUT)/power_by_unit.txt $(SIGNOFF_OUT)/sram_paths.txt \
 	  $(addprefix $(VIEWS_DIR)/,$(HANDOFF_REPORTS)) $(HANDOFF_DIR)/signoff/
 	cp $(addprefix $(ROOT)/runs/,power.rst $(if $(GRADE),grade_$(GRADE).rst) $(if $(ECO),$(ECO).rst)) \
 	  $(HANDOFF_DIR)/records/
 	git -C $(ROOT) describe --always --dirty --abbrev=12 > $(HANDOFF_DIR)/COMMIT
 	python3 $(ROOT)/scripts/package_summary.py --config $(CONFIG) --commit "$$(cat $(HANDOFF_DIR)/COMMIT)" \
-	  --report $(SIGNOFF_OUT)/$(CONFIG)/report.json --whole-log $(SIGNOFF_OUT)/$(CONFIG).txt \
-	  --release-log $(SIGNOFF_OUT)/$(CONFIG)_release.txt --checks-log $(SIGNOFF_OUT)/project_checks.txt \
+	  --report $(SIGNOFF_OUT)/$(CONFIG)/report.json --log $(SIGNOFF_OUT)/$(CONFIG).txt \
+	  --checks-log $(SIGNOFF_OUT)/project_checks.txt \
 	  --out $(HANDOFF_DIR)/SUMMARY.rst
 	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | LC_ALL=C sort | xargs sha256sum > SHA256SUMS
 	@echo "hand-off package: $(HANDOFF_DIR) ($$(wc -l < $(HANDOFF_DIR)/SHA256SUMS) files)"
@@ -499,6 +572,7 @@ views: $(FLOW_DIR)/6_final.stamp $(FLOW_DIR)/6_final.gds.stamp
 	cp $(FLOW_DIR)/6_final.spef $(VIEWS_DIR)/hornbill_occ.spef
 	$(MAKE) -f $(ROOT)/Makefile handoff_sdc
 	$(MAKE) -f $(ROOT)/Makefile check_views
+	$(MAKE) -f $(ROOT)/Makefile shift_coverage scan_en_settle
 
 # the four timer sessions with the signed-off constraints run side by side
 handoff_sdc:

@@ -14,9 +14,18 @@ Views
 
 ``make views`` builds the hand-off views from the routed layout into
 ``build/views``, and ``make signoff`` packs them with the constraints and
-the sign-off record into ``build/handoff/hornbill_occ_1.2`` (release
-1.2, whose layout is release 1.0's), with a
-``SHA256SUMS`` list and the commit they were built from.
+the reports of its own run into ``build/handoff/hornbill_occ_1.2.1``
+(release 1.2.1, whose layout is release 1.0's), with a ``SHA256SUMS`` list
+and the commit they were built from. ``SUMMARY.rst`` in each package is
+written by the run that built it: the commit, the verdict lines, and the
+main figures of its sign-off report. Beside the sign-off report, the
+package's ``signoff`` folder holds the project's checks, the power split,
+the SRAM input paths, the shift-mode coverage at SS and FF
+(``shift_coverage_ss.txt``, ``shift_coverage_ff.txt``), the ``scan_en``
+settle time (``scan_en_settle.txt``) and the comparison of the timing
+models with flat timing (``model_correlation.txt``). The ``records``
+folder holds the committed run records that explain the configuration
+(power, and the grade's or the ECO's), which describe earlier runs.
 
 =================================  ==========================================
 File                               Contents
@@ -43,9 +52,35 @@ describes.
 
 Each timing model was written in a session with only its own corner loaded,
 from constraints without the driving cells, so that the clock port's driver
-is not counted into every arc. The arcs keep the 5% OCV derate of the
-block's constraints, so the top should leave the block's cell out of its
-own derate to avoid applying it twice.
+is not counted into every arc. A top reads the SS model with the kit's slow
+libraries and the FF model with the fast ones, one corner to a session.
+The clock-to-output arcs hold no OCV derate, while the setup and hold arcs
+already hold the block's 5%. So the top derates the block's cell delays as
+the block's constraints derate every cell and leaves its checks at 1.0::
+
+    set_timing_derate -early -cell_delay 0.95 [get_lib_cells hornbill_occ_ss/hornbill_occ]
+    set_timing_derate -late -cell_delay 1.05 [get_lib_cells hornbill_occ_ss/hornbill_occ]
+    set_timing_derate -early -cell_check 1.0 [get_lib_cells hornbill_occ_ss/hornbill_occ]
+    set_timing_derate -late -cell_check 1.0 [get_lib_cells hornbill_occ_ss/hornbill_occ]
+
+(``hornbill_occ_ff`` at FF). A top that left the block's cell out of its
+derate would read 10 to 25 ps too much slack at every output.
+
+Timed this way in a wrapper, under each hand-off SDC at its ports, the
+models were compared with the flat netlist and SPEF in run
+``handoff_1.2.1`` for all four configurations (Hand-off constraints and
+timing models, section Timing models against flat timing). Every output came
+within 0.8 ps of flat timing. At 25 to 35 inputs (``qry_data`` bits, ``res_ready``
+and ``tex_valid``) the models read less slack than flat timing, by up to
+11.0 ps of setup and 17.8 ps of hold at SS and 4.5 ps and 7.8 ps at FF,
+and nowhere more than 0.2 ps above it. The router, which writes the
+models, times the packet skid buffer's cells with two inputs on one net
+differently from OpenSTA. Until the models are rewritten, a top that
+closes hold at those inputs on the models keeps that much margin that flat
+timing would not need, or times them flat. ``make views`` fails where a
+model reads more than 1.0 ps more slack than flat timing at any port, or
+more than 20 ps less, and ``model_correlation.txt`` in each views folder
+and package lists every port.
 
 To time the block alone from its views, read the kit's Liberty of one
 corner (the LVT, RVT and SLVT libraries and the two SRAM views), the
@@ -139,6 +174,92 @@ inverts at every stage, and the chain order is written by the flow to
 ``build/flow/scan_chains.txt``. In function mode ``scan_en`` must be held at
 0. The clock gates' test enable is ``scan_en``, so every register shifts.
 
+The sign-off's shift mode holds ``scan_en`` at 1 by case analysis, and with
+that OpenSTA passes no rising edge through the block's 42 clock gates. The
+gate's Liberty cell (``ICGx2_ASAP7_75t_R``) gives CLK to GCLK one arc
+without a condition, the only one with a rising edge, and two falling-edge
+arcs under the conditions ``ENA+(!ENA*SE)`` and ``!ENA*!SE``. OpenSTA takes
+the unconditional arc as the default of the conditional ones and disables
+it once one of their conditions is constant true, as SE at 1 makes the
+first. The gated clocks then carry only the falling edge, so the 3,073 MLP
+flops and the eight tile-bank SRAMs behind the gates launch and capture
+nothing, and the 252 flops whose scan input comes from one of them have no
+path at that input. The gate itself passes the clock with its test enable
+at 1, so only the timer loses it.
+
+The hand-off shift-mode files therefore leave ``scan_en`` free and give it
+the budget of the other scan inputs. OpenSTA then times every register at
+the 10 ns clock with either value of ``scan_en``, which covers the shift
+paths as well as the function paths at the shift clock, and times
+``scan_en`` itself. Every port that the sign-off's shift mode times keeps
+its signed-off slack. Registers and scan ports that OpenSTA leaves untimed,
+at SS and FF alike (run ``handoff_1.2.1``):
+
+==========================  ====================  ============================
+Configuration               ``scan_en`` held at   Hand-off shift-mode files
+                            1 (release 1.2)
+==========================  ====================  ============================
+``hornbill_occ``            3,333 registers,      none of 8,449 registers and
+                            ``scan_en``           17 scan ports
+``hornbill_occ_eco1``       3,333 registers,      none of 8,456 registers and
+                            ``scan_en``           17 scan ports
+``hornbill_occ_1250``       3,333 registers,      none of 8,449 registers and
+                            ``scan_en``,          17 scan ports
+                            ``scan_in[4]``
+``hornbill_occ_1250_eco1``  3,333 registers,      none of 8,456 registers and
+                            ``scan_en``,          17 scan ports
+                            ``scan_in[4]``
+==========================  ====================  ============================
+
+The registers count the flops, the nine SRAMs and the clock gates. ``make
+shift_coverage`` repeats the count for one configuration and fails on any
+untimed register or scan port, and its reports (``shift_coverage_ss.txt``
+and ``shift_coverage_ff.txt``) are in the views folder. A top that times
+the block flat in OpenSTA must not put its own case analysis on
+``scan_en`` in shift mode, or it loses the same registers.
+
+``scan_en`` reaches 8,440 SE pins (8,447 with ECO 1), those of the scan
+flops and of the 42 clock gates, through a buffer tree. Its delay from the
+pin, with the SDC's driving cell, OCV derates and parasitics, in run
+``handoff_1.2.1``:
+
+==========================  =====================  =====================
+Configuration               Latest at SS (ps),     Earliest at FF (ps),
+                            flop / clock gate SE   flop / clock gate SE
+==========================  =====================  =====================
+``hornbill_occ``            244.5 / 164.6          75.9 / 48.6
+``hornbill_occ_eco1``       244.5 / 164.6          75.9 / 48.6
+``hornbill_occ_1250``       452.5 / 342.3          109.9 / 112.9
+``hornbill_occ_1250_eco1``  452.5 / 342.4          109.7 / 112.7
+==========================  =====================  =====================
+
+A tester must change ``scan_en`` at least the settle time before a rising
+edge at ``clk``, and not sooner than the hold time after the edge before.
+The settle time is the latest delay to an SE pin plus that pin's setup,
+less the earliest clock arrival at its register, taken over every SE pin.
+The hold time is the latest clock arrival plus the hold, less the earliest
+delay. The clock gates' SE pins set the settle time, because the gates sit
+early in the clock tree, and both figures are largest at SS. They leave out
+the SDC's clock uncertainty (27 ps setup, 8 ps hold):
+
+==========================  ======  ======  ===========  =================
+Configuration               Settle  Hold    Window at    Window at the
+                            (ps)    (ps)    10 ns (ps)   function period
+                                                         (ps)
+==========================  ======  ======  ===========  =================
+``hornbill_occ``            97.1    154.1   9,748.8      637.8 of 889
+``hornbill_occ_eco1``       97.1    154.2   9,748.7      637.7 of 889
+``hornbill_occ_1250``       309.5   79.1    9,611.4      411.4 of 800
+``hornbill_occ_1250_eco1``  309.6   79.9    9,610.5      410.5 of 800
+==========================  ======  ======  ===========  =================
+
+With shift and capture both at 100 MHz, the 10 ns window applies. Only a
+tester that switches ``scan_en`` at speed, between the last shift and a
+launch at the function clock, has the smaller window. ``make
+scan_en_settle`` writes these figures for one configuration to
+``scan_en_settle.txt`` in the views folder. The sign-off itself never
+times ``scan_en``, since both of its modes hold it by case analysis.
+
 Power
 -----
 
@@ -156,7 +277,7 @@ Speed grade at 1.25 GHz
 
 The grade ``hornbill_occ_1250`` is the same RTL closed at 800 ps. ``make
 GRADE=1250 views`` builds its views into ``build/1250/views``, and ``make
-signoff`` packs them into ``build/1250/handoff/hornbill_occ_1250_1.2``.
+signoff`` packs them into ``build/1250/handoff/hornbill_occ_1250_1.2.1``.
 Its committed copies are in ``tools/views/1250`` and
 ``constraints/handoff/1250`` (``hornbill_occ_1250_MODE_CORNER.sdc``). The
 figures here come from run ``grade_signoff`` (the grade's run record),
@@ -206,12 +327,12 @@ read the grade's own models and SDC files. The drop stays within the
 
 Hold at FF keeps 15.0 ps inside the grade, so a top timed flat can lose
 the 4 to 6 ps that flat timing has read worse than a block alone and still
-pass. In scan shift mode OpenSTA leaves registers behind a clock gate
-untimed, because the gate's test enable is held at 1; in the grade the
-first flop of chain 4 is such a register, so the shift-mode SDC files time
-517 of the 518 ports of the function mode's list, and ``scan_in[4]`` has
-no path in OpenSTA there. The sign-off times those registers, and its
-shift-mode hold at FF is +15.0 ps.
+pass. In the grade the first flop of chain 4 sits behind a clock gate, so
+under the sign-off's shift mode, which holds ``scan_en`` at 1, OpenSTA
+finds no path from ``scan_in[4]`` (see Test). The hand-off shift-mode files
+leave ``scan_en`` free and time it, with 4,745.9 ps of setup and 94.7 ps of
+hold slack at SS and 4,856.6 ps and 35.2 ps at FF. The sign-off times
+those registers, and its shift-mode hold at FF is +15.0 ps.
 
 Functional ECO 1: tie flag
 --------------------------
@@ -231,9 +352,9 @@ Configuration               Clock      Start layout                  ``make`` op
 
 ``make ECO=eco1 views`` builds the views into ``build/eco1/views``, and
 ``make signoff`` packs the hand-off package
-``build/eco1/handoff/hornbill_occ_eco1_1.2``. For the grade the views are in
+``build/eco1/handoff/hornbill_occ_eco1_1.2.1``. For the grade the views are in
 ``build/1250/eco1/views`` and the package is
-``build/1250/eco1/handoff/hornbill_occ_1250_eco1_1.2``. The committed
+``build/1250/eco1/handoff/hornbill_occ_1250_eco1_1.2.1``. The committed
 copies are in ``tools/views/eco1`` and ``tools/views/1250/eco1``, and the
 SDC files in ``constraints/handoff/eco1`` and
 ``constraints/handoff/1250/eco1`` (``hornbill_occ_eco1_MODE_CORNER.sdc`` and

@@ -18,14 +18,20 @@ grade_signoff_1,hornbill_occ_1250,2026-12-23,signoff,38.3,0,4.8,0,0,-,pins from 
 grade_signoff_2,hornbill_occ_1250,2026-12-23,signoff,38.7,0,10.8,0,0,-,SLVT hold buffers at the SRAM pins; ECO floor 8 ps; whole sign-off PASS; see grade_1250.rst
 grade_route_margin,hornbill_occ_1250,2026-12-23,6_final,34.7 (flow),0,14.5 (flow),0,0,-,hold repaired to 15 ps on global routes: 7.0 ps routed before the ECO; dropped; see grade_1250.rst
 grade_signoff,hornbill_occ_1250,2026-12-23,signoff,46.7,0,15.0,0,0,20586,SLVT hold buffers over the SRAM input cones; ECO floor 10 ps; whole sign-off PASS (29 passed); 54135 cells; SLVT 14.91%; see grade_1250.rst
-release_1.1,hornbill_occ,2026-12-23,signoff,40.1,0,12.7,0,0,20292,make signoff from a clean checkout of 40d727b: SIGNOFF PASS (30 passed); release bars pass; own checks pass; final DEF equal to release 1.0's; see release.rst
-release_1.1,hornbill_occ_1250,2026-12-23,signoff,46.7,0,15.0,0,0,20586,make signoff from a clean checkout of 40d727b: SIGNOFF PASS (30 passed); release bars pass; own checks pass; final DEF equal to grade_signoff's; see release.rst
+release_1.1,hornbill_occ,2026-12-23,signoff,40.1,0,12.7,0,0,20292,make signoff from a clean checkout of 40d727b: SIGNOFF PASS (30 passed); release bars pass; own checks pass; final DEF equal to release 1.0's; see release_1.2.rst
+release_1.1,hornbill_occ_1250,2026-12-23,signoff,46.7,0,15.0,0,0,20586,make signoff from a clean checkout of 40d727b: SIGNOFF PASS (30 passed); release bars pass; own checks pass; final DEF equal to grade_signoff's; see release_1.2.rst
 eco1_trial_xnor,hornbill_occ_eco1,2026-12-23,6_3_eco,-99.9 (flow),-1023.0 (flow),13.0 (flow),0,0,-,the plan's 32-bit equality per node: 868 logic cells and 7 flops; 1536 start nets tapped; existing argmax paths lost up to 109 ps; a held-start repair reached -71.1 ps and padded 608 hold buffers; dropped; see eco1.rst
 eco1_trial,hornbill_occ_eco1,2026-12-23,6_final,20.8 (flow),0,13.0 (flow),0,0,-,equality from each compare's propagate tree: 200 logic cells and 7 flops; -33.9 ps before the repair of new cells; sign-off frozen showed fill is not counted in cells_added (207); see eco1.rst
 eco1_1250_trial,hornbill_occ_1250_eco1,2026-12-23,6_final,15.2 (flow),0,12.7 (flow),0,0,-,230 logic cells and 7 flops; -14.4 ps before the repair of new cells; see eco1.rst
 eco1_signoff,hornbill_occ_eco1,2026-12-23,signoff,33.8,0,12.7,0,0,20315,whole sign-off before the patched bench: every layout and logic check passed; bench checks failed on the released bench as expected; 207 cells added; 0 moved or resized; see eco1.rst
 eco1_1250_signoff,hornbill_occ_1250_eco1,2026-12-23,signoff,23.8,0,12.2,0,0,20611,whole sign-off before the patched bench: every layout and logic check passed; bench checks failed on the released bench as expected; 237 cells added; 0 moved or resized; see eco1.rst
-release_1.2,hornbill_occ,2026-12-23,signoff,40.1,0,12.7,0,0,20292,make signoff from a clean checkout of 2b494cc: SIGNOFF PASS (30 passed); release bars pass; own checks pass; final DEF equal to release 1.0's; see release.rst
-release_1.2,hornbill_occ_1250,2026-12-23,signoff,46.7,0,15.0,0,0,20586,make signoff from a clean checkout of 2b494cc: SIGNOFF PASS (30 passed); release bars pass; own checks pass; final DEF equal to release 1.1's; see release.rst
-release_1.2,hornbill_occ_eco1,2026-12-23,signoff,33.8,0,12.7,0,0,20315,make signoff from a clean checkout of 2b494cc: SIGNOFF PASS (31 passed); release bars pass; own checks pass; final DEF equal to eco1_signoff's; power split rerun after b49f2f8; see release.rst
-release_1.2,hornbill_occ_1250_eco1,2026-12-23,signoff,23.8,0,12.2,0,0,20611,make signoff from a clean checkout of 2b494cc: SIGNOFF PASS (31 passed); release bars pass; own checks pass; final DEF equal to eco1_1250_signoff's; power split rerun after b49f2f8; see release.rst
+release_1.2,hornbill_occ,2026-12-23,signoff,40.1,0,12.7,0,0,20292,make signoff from a clean checkout of 2b494cc: SIGNOFF PASS (30 passed); release bars pass; own checks pass; final DEF equal to release 1.0's; see release_1.2.rst
+release_1.2,hornbill_occ_1250,2026-12-23,signoff,46.7,0,15.0,0,0,20586,make signoff from a clean checkout of 2b494cc: SIGNOFF PASS (30 passed); release bars pass; own checks pass; final DEF equal to release 1.1's; see release_1.2.rst
+release_1.2,hornbill_occ_eco1,2026-12-23,signoff,33.8,0,12.7,0,0,20315,make signoff from a clean checkout of 2b494cc: SIGNOFF PASS (31 passed); release bars pass; own checks pass; final DEF equal to eco1_signoff's; power split rerun after b49f2f8; see release_1.2.rst
+release_1.2,hornbill_occ_1250_eco1,2026-12-23,signoff,23.8,0,12.2,0,0,20611,make signoff from a clean checkout of 2b494cc: SIGNOFF PASS (31 passed); release bars pass; own checks pass; final DEF equal to eco1_1250_signoff's; power split rerun after b49f2f8; see release_1.2.rst
+handoff_1.2.1,hornbill_occ,2026-12-24,views,40.1,0,12.7,0,0,20292,"rebuilt layout, final DEF equal to release 1.2's; shift-mode hand-off SDCs time every register and scan port (3,333 registers untimed before); scan_en settle 97.1 ps, hold 154.1 ps at SS; models within +0.8/-16.9 ps of flat; see handoff_sdc.rst"
+handoff_1.2.1,hornbill_occ_1250,2026-12-24,views,46.7,0,15.0,0,0,20586,"rebuilt layout, final DEF equal to release 1.2's; shift coverage 0 untimed (3,333 registers and scan_in[4] before); scan_en settle 309.5 ps, hold 79.1 ps at SS; models within +0.6/-17.8 ps of flat; see handoff_sdc.rst"
+handoff_1.2.1,hornbill_occ_eco1,2026-12-24,views,33.8,0,12.7,0,0,20315,"rebuilt layout, final DEF equal to release 1.2's; shift coverage 0 untimed (3,333 before); scan_en settle 97.1 ps at SS; models within +0.8/-16.9 ps of flat; see handoff_sdc.rst"
+handoff_1.2.1,hornbill_occ_1250_eco1,2026-12-24,views,23.8,0,12.2,0,0,20611,"rebuilt layout, final DEF equal to release 1.2's; shift coverage 0 untimed (3,333 and scan_in[4] before); scan_en settle 309.6 ps at SS; models within +0.6/-17.8 ps of flat; see handoff_sdc.rst"
+faults_1.2.1,hornbill_occ_eco1,2026-12-24,signoff --only faults,-,-,-,-,-,-,six tie mutants planted as [[fault]] entries; each fails bench run test=argmax; see eco1.rst
+faults_1.2.1,hornbill_occ_1250_eco1,2026-12-24,signoff --only faults,-,-,-,-,-,-,six tie mutants planted as [[fault]] entries; each fails bench run test=argmax; see eco1.rst

@@ -55,17 +55,17 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--config", required=True)
     parser.add_argument("--commit", required=True)
-    parser.add_argument("--report", required=True, type=Path, help="report.json of the whole sign-off run")
-    parser.add_argument("--whole-log", required=True, type=Path)
-    parser.add_argument("--release-log", required=True, type=Path)
+    parser.add_argument("--report", required=True, type=Path, help="report.json of the whole sign-off run with the release bars")
+    parser.add_argument("--log", required=True, type=Path, help="output of that run")
     parser.add_argument("--checks-log", required=True, type=Path, help="output of make project_checks")
     parser.add_argument("--out", required=True, type=Path)
     args = parser.parse_args()
 
     try:
         report = read_report(args.report)
-        whole = last_line(args.whole_log, r"^SIGNOFF ")
-        release = last_line(args.release_log, r"^SIGNOFF ")
+        verdict = last_line(args.log, r"^SIGNOFF ")
+        if report.get("release") is not True:
+            raise SummaryError(f"{args.report} is not from a run with the release bars")
         checks = last_line(args.checks_log, r": project checks: exit \d+$")
         slvt = last_line(args.checks_log, r"SLVT share")
         clock = [line.strip() for line in args.checks_log.read_text().splitlines() if line.startswith("FIGURE")]
@@ -102,8 +102,7 @@ def main():
         "",
         "Verdicts::",
         "",
-        f"    whole sign-off:  {whole}",
-        f"    release bars:    {release}",
+        f"    whole sign-off with the release bars:  {verdict}",
         f"    project checks:  {checks}",
         f"    {slvt}",
         *[f"    {line}" for line in clock],

@@ -26,7 +26,7 @@ DEFs of the 1.125 GHz design and of the 1.25 GHz grade are equal byte for
 byte to releases 1.0 and 1.1. `make signoff` from a clean checkout of that
 commit rebuilt all four configurations to the GDS and the hand-off views,
 ran the four whole sign-offs, the project's own checks on each and the
-release bars on each, all passing (run `release_1.2`, [runs/release.rst](runs/release.rst);
+release bars on each, all passing (run `release_1.2`, [runs/release_1.2.rst](runs/release_1.2.rst);
 release 1.1's record is [runs/release_1.1.rst](runs/release_1.1.rst)).
 The target itself exited 1: the power split by unit stopped on the ECO's
 top-level cell names. That script was fixed after the release commit
