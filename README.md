@@ -123,7 +123,9 @@ Other figures:
 | Standard-cell leakage at TT | 0.059 mW | 0.095 mW, of which SLVT 0.080 mW | `make power_by_unit` |
 | Worst SRAM input, setup at SS and hold at FF | +158.8 ps, +14.4 ps (estimate) | +92.9 ps, +23.2 ps (estimate) | `make sram_paths` |
 | Lane glitch activity | 1.45 times the zero-delay toggles (accumulators 1.51), not in the power figure | not measured | `make glitch`, [runs/power.rst](runs/power.rst) |
-| Hand-off SDC | 520 port slacks in each mode and corner equal the signed-off constraints' | 520 in function mode, 518 in shift mode (below) | `make views`, [runs/handoff_sdc.rst](runs/handoff_sdc.rst) |
+| Hand-off SDC | 520 port slacks in each mode and corner equal the signed-off constraints'; in shift mode `scan_en` is timed too, and every register and scan port is timed at SS and FF | 520 in function mode, 518 in shift mode, where `scan_en` and `scan_in[4]` are timed only by the hand-off files | `make views`, [runs/handoff_sdc.rst](runs/handoff_sdc.rst) (run `handoff_1.2.1`) |
+| `scan_en` settle and hold at its 8,440 SE pins, SS | 97.1 ps before a clock edge, 154.1 ps after one | 309.5 ps, 79.1 ps | `make scan_en_settle` (run `handoff_1.2.1`), integration notes, Test |
+| Timing models against flat timing, worst port | outputs within 0.8 ps; inputs up to 16.9 ps pessimistic | outputs within 0.6 ps; inputs up to 17.8 ps pessimistic | `make views` (run `handoff_1.2.1`) |
 
 Power and the IR drop rest on the macros' typical-only Liberty views and
 their fixed powers, and the SRAM timing on the typical view with a 10%
@@ -188,12 +190,20 @@ Left open or noted:
 - The same-word merge of the gather can never fire (design review G-1). It
   is kept as the requirements describe it, and an assertion watches the
   condition in every bench run.
-- The timing models keep the block's 5% OCV derate in their arcs, so a top
-  that derates every cell must leave this block out.
-- In scan shift mode OpenSTA leaves registers behind a clock gate untimed.
-  In the grade the first flop of chain 4 is one, so `scan_in[4]` has no
-  path in the grade's shift-mode hand-off check (518 of 520 port slacks
-  compared); the sign-off times it.
+- The timing models read up to 17.8 ps less slack than flat timing at 25
+  to 36 inputs (`qry_data` bits, `res_ready`, `tex_valid`), because the
+  router, which writes them, times the packet skid buffer's cells with two
+  inputs on one net differently from OpenSTA. They are never more than
+  0.8 ps optimistic. `make views` allows that pessimism up to 20 ps and
+  fails beyond it, or beyond 1.0 ps of optimism ([runs/handoff_sdc.rst](runs/handoff_sdc.rst)).
+  The models' clock-to-output arcs hold no OCV derate and their checks do,
+  so a top derates the block's cell delays and not its checks
+  (integration notes, Views).
+- The sign-off's own shift mode holds `scan_en` at 1, under which OpenSTA
+  passes no rising edge through the clock gates; the sign-off times those
+  registers all the same. The hand-off shift-mode files leave `scan_en`
+  free, so a top timing the block flat in OpenSTA times every register and
+  scan port.
 - The sign-off command's DRC ran on 72 of its 360 windows. The flow's own
   `make lvs` was not used.
 - The four-state simulator warns "unique case: no item matches" in
@@ -201,7 +211,9 @@ Left open or noted:
 - The lanes' glitch power is estimated at about 1.3 mW at 1.125 GHz from
   the toggle ratio and was not run through the power analysis; the grade's
   was not measured.
-- No top has read the views or the hand-off SDC of either grade.
+- No top has read the views or the hand-off SDC of any configuration. Run
+  `handoff_1.2.1` read each timing model in a wrapper that stands for a
+  top, under the hand-off SDC files.
 
 ## Using the repository
 
@@ -230,12 +242,14 @@ for the grade, compares its abstract with release 1.0's). `make signoff`
 rebuilds all four configurations from a clean checkout, one after the
 other (it also checks that both released layouts come out byte for byte
 as released, against `runs/release_defs.sha256`), and for each runs the
-whole sign-off, the project's own checks (scan shift through every chain,
-the four-state reset check on the RTL and on the final netlist, the SLVT
-share, the floorplan check, the views' failure cases, clock skew and
-insertion delay),
-the power by unit, the SRAM input paths and the release bars (`signoff run
---release`), and packs the hand-off. `make glitch` runs the timed netlist
+whole sign-off with the release bars (`signoff run --release`, which runs
+every check and allows nothing open), the project's own checks (scan shift
+through every chain, the four-state reset check on the RTL and on the final
+netlist, the SLVT share, the floorplan check, the views' and hand-off
+constraints' failure cases, clock skew and insertion delay), the power by
+unit and the SRAM input paths, and packs the hand-off with a summary of
+that run. It also checks the ECO layouts against release 1.2's
+(`runs/release_eco_defs.sha256`). `make glitch` runs the timed netlist
 simulation of the power record (1.125 GHz only). Each stage keeps a
 database in the build folder and reruns only when the content of its
 inputs changes.
