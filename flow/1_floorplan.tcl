@@ -44,6 +44,10 @@ if {$core_width ne "" && $core_height ne ""} {
 }
 set width [expr {round($width / $site_width) * $site_width}]
 set height [expr {round($height / $row_height) * $row_height}]
+if {($core_ratio_min ne "" && $width / $height < $core_ratio_min) ||
+    ($core_ratio_max ne "" && $width / $height > $core_ratio_max)} {
+  fail [format "core ratio %.3f lies outside %s to %s" [expr {$width / $height}] $core_ratio_min $core_ratio_max]
+}
 set die_width [expr {$width + 2 * $core_margin}]
 set die_height [expr {$height + 2 * $core_margin}]
 puts [format "Cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
@@ -119,7 +123,11 @@ set bank_master [[ord::get_db] findMaster fakeram_256x128]
 set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
 set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
 set free_width [expr {$width - 8 * $bank_width - 2 * $bank_back_gap}]
-set middle_channel [expr {$free_width * $middle_channel_share / (4 + $middle_channel_share)}]
+if {$middle_channel_width ne ""} {
+  set middle_channel $middle_channel_width
+} else {
+  set middle_channel [expr {$free_width * $middle_channel_share / (4 + $middle_channel_share)}]
+}
 set pair_channel [expr {($free_width - $middle_channel) / 4}]
 if {$pair_channel - 2 * $macro_halo - 2 * $site_width < $min_row_width} {
   fail [format "bank channels of %.2f um leave rows too short for taps" $pair_channel]
@@ -225,15 +233,10 @@ set west_pins [port_names scan_*]
 set south_from [expr {$die_width / 2}]
 set south_to [expr {$weight_x - $weight_pin_channel}]
 set west_to [expr {$bank_y - $macro_halo}]
-if {$pin_reference eq ""} {
-  set_io_pin_constraint -pin_names $north_pins -region top:$middle_left-$middle_right
-  set_io_pin_constraint -pin_names $south_pins -region bottom:$south_from-$south_to
-  set_io_pin_constraint -pin_names $west_pins -region left:$core_bottom-$west_to
-  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
-} else {
-  # Every signal pin as the reference abstract has it: same layer, same
-  # rectangle, fixed.
-  set lef [open $pin_reference]
+
+# Reads each signal pin's layer and rectangle from an abstract LEF.
+proc read_pin_shapes {path} {
+  set lef [open $path]
   set pin ""
   set shapes {}
   foreach line [split [read $lef] "\n"] {
@@ -245,7 +248,7 @@ if {$pin_reference eq ""} {
       RECT {
         if {$pin ne "" && $use eq "SIGNAL"} {
           if {[dict exists $shapes $pin]} {
-            fail "pin $pin has more than one shape in $pin_reference"
+            fail "pin $pin has more than one shape in $path"
           }
           dict set shapes $pin [list $layer {*}[lrange $words 1 4]]
         }
@@ -253,6 +256,81 @@ if {$pin_reference eq ""} {
     }
   }
   close $lef
+  return $shapes
+}
+
+# Places one edge's pins in the order and at the spacing that the reference
+# gives them, centred on the region from low to high. Where the reference's
+# span is longer than the region, the spacing shrinks to fit, and every pin
+# lands on a track of its layer.
+proc place_pins_in_order {shapes names edge low high die_width die_height} {
+  set along [expr {$edge in {north south} ? 0 : 1}]
+  set entries {}
+  foreach name $names {
+    lassign [dict get $shapes $name] layer x1 y1 x2 y2
+    lappend entries [list $name $layer [expr {$along ? ($y1 + $y2) / 2.0 : ($x1 + $x2) / 2.0}] \
+      [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+  }
+  set entries [lsort -real -index 2 $entries]
+  set first [lindex $entries 0 2]
+  set span [expr {[lindex $entries end 2] - $first}]
+  set scale [expr {$span > $high - $low ? ($high - $low) / $span : 1.0}]
+  set start [expr {($low + $high) / 2.0 - $scale * $span / 2.0}]
+
+  set tech [ord::get_db_tech]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set layer [lindex $entries 0 1]
+  set tracks [$block findTrackGrid [$tech findLayer $layer]]
+  lassign [expr {$along ? [$tracks getGridPatternY 0] : [$tracks getGridPatternX 0]}] origin count pitch
+  set previous ""
+  foreach entry $entries {
+    lassign $entry name pin_layer position pin_width pin_height
+    set target [expr {round(($start + $scale * ($position - $first)) * $dbu)}]
+    set track [expr {$origin + round(double($target - $origin) / $pitch) * $pitch}]
+    if {$previous ne "" && $track < $previous + 2 * $pitch} {
+      set track [expr {$previous + 2 * $pitch}]
+    }
+    set previous $track
+    set center [expr {double($track) / $dbu}]
+    switch $edge {
+      north { set location [list $center [expr {$die_height - $pin_height / 2.0}]] }
+      south { set location [list $center [expr {$pin_height / 2.0}]] }
+      west { set location [list [expr {$pin_width / 2.0}] $center] }
+    }
+    place_pin -pin_name $name -layer $pin_layer -location $location -pin_size [list $pin_width $pin_height]
+  }
+  puts [format "Pins on the %s edge: %d from %.3f to %.3f um, spacing scaled by %.3f" $edge [llength $entries] \
+    $start [expr {$start + $scale * $span}] $scale]
+}
+
+if {$pin_order_reference ne ""} {
+  # Each edge keeps the reference abstract's pins in their order and at
+  # their spacing, at this floorplan's places. The north pins are centred on
+  # the middle channel and may reach over the neighbouring banks by the
+  # overhang, since those block only M1 to M4.
+  set shapes [read_pin_shapes $pin_order_reference]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $shapes [$bterm getName]]} {
+      fail "port [$bterm getName] has no pin in $pin_order_reference"
+    }
+  }
+  if {[llength [concat $north_pins $south_pins $west_pins]] != [dict size $shapes]} {
+    fail "the ports and the [dict size $shapes] pins of $pin_order_reference differ"
+  }
+  place_pins_in_order $shapes $north_pins north [expr {$middle_left - $north_pin_overhang}] \
+    [expr {$middle_right + $north_pin_overhang}] $die_width $die_height
+  place_pins_in_order $shapes $south_pins south $south_from $south_to $die_width $die_height
+  place_pins_in_order $shapes $west_pins west $core_bottom $west_to $die_width $die_height
+} elseif {$pin_reference eq ""} {
+  set_io_pin_constraint -pin_names $north_pins -region top:$middle_left-$middle_right
+  set_io_pin_constraint -pin_names $south_pins -region bottom:$south_from-$south_to
+  set_io_pin_constraint -pin_names $west_pins -region left:$core_bottom-$west_to
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+} else {
+  # Every signal pin as the reference abstract has it: same layer, same
+  # rectangle, fixed.
+  set shapes [read_pin_shapes $pin_reference]
   set placed_pins 0
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {

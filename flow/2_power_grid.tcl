@@ -39,18 +39,62 @@ add_pdn_connect -grid core -layers [list M2 $supply_layer_top] -max_columns $sta
 # 19 rows above them.
 set block [ord::get_db_block]
 set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / [$block getDbUnitsPerMicron]}]
+set mesh_offset_rows 9.5
+set mesh_spacing_rows 19
+
+# Where the weight macro stands under a bank with no rows between them, the
+# mesh would stop at both, and the east bank column would reach the rest of
+# the grid only through the macros' own M4 bars. The settings then ask for
+# a VDD and a VSS strap mesh_gap_rows apart through the middle of that gap,
+# at the strap pitch, and the macro grids keep no halo on the edges that
+# face it, so that those straps run on over the whole core.
+set gap_halo {}
+if {$mesh_gap_rows ne ""} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [macro_instances] {
+    if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+      set weights [$inst getBBox]
+    }
+  }
+  set gap_top ""
+  foreach inst [macro_instances] {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$weights xMax] && [$box xMax] > [$weights xMin] && [$box yMin] >= [$weights yMax]} {
+      if {$gap_top eq "" || [$box yMin] < $gap_top} {
+        set gap_top [$box yMin]
+      }
+    }
+  }
+  if {$gap_top eq ""} {
+    fail "no bank stands over the weight macro"
+  }
+  set core_bottom [[$block getCoreArea] yMin]
+  set middle [expr {(([$weights yMax] + $gap_top) / 2.0 - $core_bottom) / $dbu / $row_height}]
+  set first_row [expr {round($middle - $mesh_gap_rows / 2.0 - 0.5)}]
+  set pitch_rows [expr {round($strap_pitch / $row_height)}]
+  set mesh_offset_rows [expr {fmod($first_row, $pitch_rows) + 0.5}]
+  set mesh_spacing_rows $mesh_gap_rows
+  set gap_halo [list [expr {([$weights yMax] - $core_bottom) / double($dbu)}] \
+    [expr {($gap_top - $core_bottom) / double($dbu)}]]
+  puts [format "Mesh pair through the gap of %.3f to %.3f um above the core's bottom: rows %d and %d" \
+    {*}$gap_halo $first_row [expr {$first_row + $mesh_gap_rows}]]
+}
 define_pdn_grid -name mesh -voltage_domains CORE
 add_pdn_stripe -grid mesh -layer $supply_layer_bottom -width $mesh_width -pitch $strap_pitch \
-  -offset [expr {9.5 * $row_height}] -spacing [expr {19 * $row_height - $mesh_width}] -starts_with POWER
+  -offset [expr {$mesh_offset_rows * $row_height}] -spacing [expr {$mesh_spacing_rows * $row_height - $mesh_width}] \
+  -starts_with POWER
 add_pdn_connect -grid mesh -layers [list $supply_layer_bottom $supply_layer_top] -cut_pitch $stack_cut_pitch
 
 # Macro grids
 #
 # The macros' supply pins are horizontal M4 bars, so they join the M9 straps
 # that cross them through a stack of their own.
-foreach master {fakeram_256x128 fakeram7_64x256} {
-  define_pdn_grid -macro -cells $master -name $master -voltage_domains CORE \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+foreach master {fakeram_256x128 fakeram7_64x256} gap_edge {1 3} {
+  set halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  if {[llength $gap_halo]} {
+    lset halo $gap_edge 0
+  }
+  define_pdn_grid -macro -cells $master -name $master -voltage_domains CORE -halo $halo
   add_pdn_connect -grid $master -layers [list M4 $supply_layer_top] -max_columns $stack_max_columns -cut_pitch $stack_cut_pitch
 }
 

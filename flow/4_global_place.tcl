@@ -11,6 +11,96 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set_routing_layers -signal ${route_layer_bottom}-$signal_layer_top
 check_constraints
 
+# Target density
+#
+# An empty place_density takes the share of the free rows that the movable
+# cells fill now, plus place_density_margin for what repair and the tree
+# add later.
+set block [ord::get_db_block]
+if {$place_density eq ""} {
+  set dbu [$block getDbUnitsPerMicron]
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+  }
+  set fixed_area 0.0
+  set movable_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+      set fixed_area [expr {$fixed_area + $area}]
+    } else {
+      set movable_area [expr {$movable_area + $area}]
+    }
+  }
+  set share [expr {$movable_area / ($row_area - $fixed_area)}]
+  set place_density [format %.2f [expr {$share + $place_density_margin}]]
+  puts [format "Movable cells %.1f um2 on %.1f um2 of free rows (%.1f%%), target density %s" \
+    $movable_area [expr {$row_area - $fixed_area}] [expr {100 * $share}] $place_density]
+}
+
+# Placement regions
+#
+# Each entry of placement_regions is an instance pattern and the place that
+# its cells belong by data flow: the channel of a bank pair (pair K) or the
+# middle channel (middle), from the core's top edge down to region_depth um
+# below the banks, or the logic strip under the banks from the channel of
+# pair J to that of pair K (strip J K). The cells must stay inside, and
+# others may join them.
+proc region_box {block place} {
+  set banks {}
+  foreach inst [macro_instances] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+      set box [$inst getBBox]
+      lappend banks [list [$box xMin] [$box xMax] [$box yMin]]
+    }
+  }
+  set banks [lsort -integer -index 0 $banks]
+  if {[llength $banks] != 8} {
+    fail "found [llength $banks] of 8 tile banks"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set bank_bottom [tcl::mathfunc::min {*}[lmap bank $banks {lindex $bank 2}]]
+  if {[regexp {^strip ([0-3]) ([0-3])$} $place -> first last]} {
+    set top [expr {$bank_bottom - round($::macro_halo * $dbu)}]
+    return [list [lindex $banks [expr {2 * $first}] 1] [$core yMin] [lindex $banks [expr {2 * $last + 1}] 0] $top]
+  }
+  if {$place eq "middle"} {
+    set west 3
+  } elseif {[regexp {^pair ([0-3])$} $place -> pair]} {
+    set west [expr {2 * $pair}]
+  } else {
+    fail "no region is known as $place"
+  }
+  set bottom [expr {$bank_bottom - round($::region_depth * $dbu)}]
+  return [list [lindex $banks $west 1] [expr {max($bottom, [$core yMin])}] [lindex $banks $west+1 0] [$core yMax]]
+}
+
+foreach {pattern place} $placement_regions {
+  set box [region_box $block $place]
+  set region [odb::dbRegion_create $block "region_[string map {{ } _} $place]"]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      $region addInst $inst
+      incr members
+    }
+  }
+  if {!$members} {
+    fail "no cell matches $pattern for the region of $place"
+  }
+  puts [format "Region of %s: %d cells of %s in (%.2f %.2f) (%.2f %.2f) um" $place $members $pattern \
+    {*}[lmap value $box {expr {$value / double([$block getDbUnitsPerMicron])}}]]
+}
+
 # scan_en gets its own tree after stitching, so the placer's repairs leave it
 set_dont_touch [get_nets scan_en]
 global_placement -timing_driven -routability_driven -density $place_density
@@ -21,7 +111,6 @@ global_placement -timing_driven -routability_driven -density $place_density
 # through the upper half of its band and back west through the lower half,
 # so that it starts and ends near the scan pins on the west edge. Band and
 # chain are matched by the height of the chain's scan_in pin.
-set block [ord::get_db_block]
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {

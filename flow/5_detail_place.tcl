@@ -30,8 +30,11 @@ if {$placement_setup_repair} {
 # belongs in the channel between them. Setup repair can rebuild such a cell
 # and put it near its loads in the logic strip; it is moved back to the
 # nearest place inside the channel, between the banks' lower edge and the
-# core's top, before legalisation.
-proc read_mux_channels {block} {
+# core's top, before legalisation. Where the channel's rows are full, the
+# legaliser can push such a cell just below the channel again; the cells
+# astray after legalisation then go back a second time, lift um higher up
+# the channel, and are legalised once more.
+proc read_mux_channels {block {lift 0}} {
   set dbu [$block getDbUnitsPerMicron]
   set halo [expr {round($::macro_halo * $dbu)}]
   set banks {}
@@ -77,7 +80,7 @@ proc read_mux_channels {block} {
       }
       set width [[$inst getMaster] getWidth]
       set new_x [expr {min(max($x, $west_right + $halo), $east_left - $halo - $width)}]
-      set new_y [expr {max($y, max($west_bottom, $east_bottom))}]
+      set new_y [expr {max($y, max($west_bottom, $east_bottom) + round($lift * $dbu))}]
       $inst setLocation $new_x $new_y
       incr moved
     }
@@ -88,6 +91,9 @@ proc read_mux_channels {block} {
 read_mux_channels [ord::get_db_block]
 
 detailed_placement
+if {[read_mux_channels [ord::get_db_block] 3.0]} {
+  detailed_placement
+}
 optimize_mirroring
 if {[catch {check_placement -verbose} message]} {
   fail "placement is not legal: $message"

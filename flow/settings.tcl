@@ -25,13 +25,19 @@ set core_margin 2.16
 # netlist at the target utilization, which gave these for the frozen RTL.
 set core_width 232.794
 set core_height 145.530
+# Bounds on the core's width over its height, held by the floorplan stage
+# and its check; empty values set none.
+set core_ratio_min ""
+set core_ratio_max ""
 set macro_halo 2.16
 # Least gap between the back sides of neighbouring bank pairs, one site
 set bank_back_gap 0.054
 set weight_pin_channel 5.4
 set min_row_width 14.0
 # The middle channel is this many pair channels wide, for the 199 stream pins.
+# A width in um takes the place of the share.
 set middle_channel_share 1.2
+set middle_channel_width ""
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
@@ -41,6 +47,11 @@ set pin_layer_vertical M5
 # An abstract LEF whose signal pins the floorplan takes as they stand there;
 # empty places the pins by the edge constraints.
 set pin_reference ""
+# An abstract LEF whose pin order along each edge the floorplan keeps, at
+# new places; the north pins may then reach this far over the neighbouring
+# banks.
+set pin_order_reference ""
+set north_pin_overhang 0
 
 # Routing layers
 #
@@ -57,6 +68,9 @@ set strap_width 1.6
 set strap_pitch 10.8
 set stack_max_columns 2
 set mesh_width 0.144
+# VDD and VSS M8 straps this many rows apart through the gap between the
+# weight macro and the bank above it; empty where rows run between them.
+set mesh_gap_rows ""
 set stack_cut_pitch 0.114
 
 # Scan
@@ -68,7 +82,15 @@ set scan_en_buffer BUFx4_ASAP7_75t_R
 set sram_launch_flavour ""
 
 # Placement
+# An empty density is set from the cells and free rows at global placement,
+# with the margin above their share.
 set place_density 0.60
+set place_density_margin 0.10
+# Regions by data flow: pairs of an instance pattern and its place (pair K
+# or middle, reaching region_depth um below the banks, or strip J K under
+# the banks); empty for none.
+set placement_regions {}
+set region_depth 0
 set placement_setup_repair 1
 # Timing repair, in ps
 #
@@ -88,6 +110,8 @@ set cts_hold_margin 15
 
 # Global routes: reserve on the signal layers and repair margins
 set route_layer_adjustment 0.20
+# Layers whose reserve differs: pairs of a layer and its reserve
+set route_layer_adjustments {}
 set route_setup_margin 5
 set route_hold_margin 10
 
