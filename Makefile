@@ -21,9 +21,28 @@ BUILD := $(ROOT)/build/$(GRADE)
 CONSTRAINTS_DIR := $(ROOT)/constraints/$(GRADE)
 GRADE_SETTINGS := $(ROOT)/flow/settings_$(GRADE).tcl
 endif
-export FLOW_GRADE_SETTINGS := $(GRADE_SETTINGS)
 # The constraints of a configuration are named after its layout's own.
 MODE_CONFIG := $(CONFIG)
+
+# Derivative
+#
+# VARIANT=compact builds the compact derivative, signoff/hornbill_occ_compact.toml:
+# release 1.2's function laid out anew in a smaller outline. It is a new
+# layout, not an ECO: its synthesis reads the patched copy of the sources
+# (build/eco1/src, as an ECO's does), every stage runs on its own floorplan in
+# build/compact, and its settings (flow/settings_compact.tcl) are read after
+# flow/settings.tcl in place of a grade's. The clock, modes and budgets are the
+# 1.125 GHz design's, so it reads that design's mode files.
+VARIANT :=
+ifneq ($(VARIANT),)
+ifneq ($(GRADE)$(ECO),)
+$(error VARIANT=$(VARIANT) is built at 1.125 GHz as a new layout, without GRADE or ECO)
+endif
+CONFIG := hornbill_occ_$(VARIANT)
+BUILD := $(ROOT)/build/$(VARIANT)
+GRADE_SETTINGS := $(ROOT)/flow/settings_$(VARIANT).tcl
+endif
+export FLOW_GRADE_SETTINGS := $(GRADE_SETTINGS)
 
 # Functional ECO
 #
@@ -42,14 +61,15 @@ export ECO_BASE_DIR := $(BASE_BUILD)/flow
 endif
 ECO_SOURCE_DIR := $(ROOT)/build/eco1/src
 ECO_PATCHES := $(sort $(wildcard $(ROOT)/eco/*.patch))
-ifneq ($(ECO),)
+ifneq ($(ECO)$(VARIANT),)
 RTL_DIR := $(ECO_SOURCE_DIR)/rtl
 TB_DIR := $(ECO_SOURCE_DIR)/tb
 endif
 # Release 1.0's committed abstract, whose pins a speed grade's floorplan
-# takes (pin_reference in its settings)
+# takes (pin_reference in its settings) and whose pin order the
+# derivative's keeps (pin_order_reference)
 RELEASE_LEF := $(ROOT)/tools/views/hornbill_occ.lef
-PIN_REFERENCE := $(if $(GRADE),$(RELEASE_LEF))
+PIN_REFERENCE := $(if $(GRADE)$(VARIANT),$(RELEASE_LEF))
 export FLOW_ROOT := $(ROOT)
 export FLOW_HOME ?= /opt/orfs/flow
 # These follow the configuration, not the environment; a command-line value
@@ -67,7 +87,7 @@ FUNC_PERIOD_PS := $(shell sed -n 's/^set clock_period \([0-9]*\)$$/\1/p' $(SYNTH
 PNR_RUN ?= $(error PNR_RUN is not set, tools/tools.mk gives it)
 
 .PHONY: all ci model_tests eco_model_tests signoff_function signoff_early equiv_placed floorplan power_grid scan_swap global_place place \
-  cts route eco final gds clock_reports picture picture_routed check_floorplan check_floorplan_cases FORCE
+  cts global_route route eco final gds clock_reports picture picture_routed check_floorplan check_floorplan_cases FORCE
 all: place
 
 # Continuous integration
@@ -90,7 +110,7 @@ eco_model_tests: eco_sources
 	cd $(ECO_SOURCE_DIR) && PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 
 # lock, design, bench, coverage and mutants need only the sources
-signoff_function: $(if $(ECO),eco_sources)
+signoff_function: $(if $(ECO)$(VARIANT),eco_sources)
 	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # constraints and taps on the placed design, in every mode and corner
@@ -137,7 +157,9 @@ $(eval $(call flow_stage,3_scan_swap,$(FLOW_DIR)/2_power_grid.stamp))
 $(eval $(call flow_stage,4_global_place,$(FLOW_DIR)/3_scan_swap.stamp $(FLOW_CONSTRAINTS)))
 $(eval $(call flow_stage,5_detail_place,$(FLOW_DIR)/4_global_place.stamp $(FLOW_CONSTRAINTS)))
 $(eval $(call flow_stage,6_1_cts,$(FLOW_DIR)/5_detail_place.stamp $(FLOW_CONSTRAINTS),cts))
-$(eval $(call flow_stage,6_2_route,$(FLOW_DIR)/6_1_cts.stamp $(FLOW_CONSTRAINTS),route))
+$(eval $(call flow_stage,6_2_route,$(FLOW_DIR)/6_1_cts.stamp $(FLOW_CONSTRAINTS) $(ROOT)/flow/global_route.tcl,route))
+# the global route alone, to judge a floorplan before detailed routing
+$(eval $(call flow_stage,6_2_global_route,$(FLOW_DIR)/6_1_cts.stamp $(FLOW_CONSTRAINTS) $(ROOT)/flow/global_route.tcl,global_route_trial))
 $(eval $(call flow_stage,6_3_eco,$(FLOW_DIR)/6_2_route.stamp $(FLOW_CONSTRAINTS),eco))
 FINAL_CLOCK_STAGES := 6_1_cts 6_final
 else
@@ -175,6 +197,7 @@ FINAL_CLOCK_STAGES := 6_final
 endif
 $(eval $(call flow_stage,6_final,$(FLOW_DIR)/6_3_eco.stamp $(FLOW_CONSTRAINTS),finish))
 
+global_route: $(FLOW_DIR)/6_2_global_route.stamp
 floorplan: $(FLOW_DIR)/1_floorplan.stamp
 power_grid: $(FLOW_DIR)/2_power_grid.stamp
 scan_swap: $(FLOW_DIR)/3_scan_swap.stamp
@@ -244,10 +267,25 @@ $(eval $(call layout_picture,6_final,$(FLOW_DIR)/layout_routed.png))
 picture: $(FLOW_DIR)/layout.png
 picture_routed: $(FLOW_DIR)/layout_routed.png
 
+# Congestion map after the trial global route, from OpenROAD's own global
+# route of the same placement, with the map's figures per gcell in a CSV
+.PHONY: picture_congestion
+picture_congestion: $(FLOW_DIR)/6_2_global_route.stamp
+	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(FLOW_DIR)/6_2_global_route.def > $(FLOW_DIR)/congestion_picture.def
+	cd $(FLOW_DIR) && QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/congestion_picture.def \
+	  LAYOUT_PNG=$(FLOW_DIR)/congestion.png CONGESTION_CSV=$(FLOW_DIR)/reports/congestion.csv \
+	  openroad -no_init -no_splash -exit $(ROOT)/scripts/congestion_picture.tcl > $(FLOW_DIR)/logs/congestion_picture.log 2>&1
+	@test -s $(FLOW_DIR)/congestion.png
+	@awk -F, 'NR > 1 { cells++; if ($$5 > 90) hot++; if ($$5 > max) max = $$5 } \
+	  END { printf "congestion map: %d gcells, largest %.1f%%, %d above 90%%\n", cells, max, hot }' $(FLOW_DIR)/reports/congestion.csv
+
 # An ECO keeps its base's floorplan and is held to it with its final layout.
+# The derivative's check also reads its own settings and holds its pins to
+# release 1.0's order along each edge.
 ifeq ($(ECO),)
 check_floorplan: $(FLOW_DIR)/5_detail_place.stamp
 	python3 $(ROOT)/scripts/check_floorplan.py --settings $(ROOT)/flow/settings.tcl \
+	  $(if $(VARIANT),--settings $(GRADE_SETTINGS) --pin-order $(RELEASE_LEF)) \
 	  --floorplan $(FLOW_DIR)/1_floorplan.def --placed $(FLOW_DIR)/5_detail_place.def \
 	  --chains $(FLOW_DIR)/scan_chains.txt
 else
@@ -259,7 +297,7 @@ check_floorplan: $(FLOW_DIR)/6_final.stamp
 	  --chains $(FLOW_DIR)/scan_chains.txt --start $(ECO_BASE_DIR)/6_final.def --chain-spread 8
 endif
 
-ifneq ($(ECO),)
+ifneq ($(ECO)$(VARIANT),)
 synth_inputs_changed: eco_sources
 endif
 
@@ -283,6 +321,8 @@ eco_sources:
 
 check_floorplan_cases: $(FLOW_DIR)/5_detail_place.stamp
 	cd $(ROOT) && FLOW_DIR=$(FLOW_DIR) bash tests/cases/weight_macro_mirrored.sh
+	$(if $(VARIANT),cd $(ROOT) && FLOW_DIR=$(FLOW_DIR) VARIANT_SETTINGS=$(GRADE_SETTINGS) REFERENCE_LEF=$(RELEASE_LEF) \
+	  bash tests/cases/pin_order_swapped.sh)
 
 FORCE:
 
@@ -412,7 +452,7 @@ handoff:
 	cp $(SIGNOFF_OUT)/$(CONFIG)/report.json $(SIGNOFF_OUT)/$(CONFIG).txt $(SIGNOFF_OUT)/$(CONFIG)_release.txt \
 	  $(SIGNOFF_OUT)/project_checks.txt $(SIGNOFF_OUT)/power_by_unit.txt $(SIGNOFF_OUT)/sram_paths.txt \
 	  $(addprefix $(ROOT)/runs/,signoff.csv release.rst power.rst $(if $(GRADE),grade_$(GRADE).rst) \
-	    $(if $(ECO),$(ECO).rst)) \
+	    $(if $(ECO),$(ECO).rst) $(if $(VARIANT),$(VARIANT).rst)) \
 	  $(HANDOFF_DIR)/signoff/
 	cd $(HANDOFF_DIR) && git -C $(ROOT) describe --always --dirty --abbrev=12 > COMMIT && \
 	  find . -type f ! -name SHA256SUMS | LC_ALL=C sort | xargs sha256sum > SHA256SUMS
@@ -440,8 +480,8 @@ port_timing = TREE_BUILT=$(4) VIEW_CORNER=$(2) VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$
   || { grep -E "^Error" $(basename $(3)).log | tail -3; exit 1; }
 
 # Committed copies, compared with each build by sign-off
-COMMITTED_VIEWS := $(ROOT)/tools/views$(if $(GRADE),/$(GRADE))$(if $(ECO),/$(ECO))
-HANDOFF_SDC_DIR := $(ROOT)/constraints/handoff$(if $(GRADE),/$(GRADE))$(if $(ECO),/$(ECO))
+COMMITTED_VIEWS := $(ROOT)/tools/views$(if $(GRADE),/$(GRADE))$(if $(ECO),/$(ECO))$(if $(VARIANT),/$(VARIANT))
+HANDOFF_SDC_DIR := $(ROOT)/constraints/handoff$(if $(GRADE),/$(GRADE))$(if $(ECO),/$(ECO))$(if $(VARIANT),/$(VARIANT))
 HANDOFF_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(CONFIG)_$(mode)_$(call view_tag,$(corner)).sdc))
 
 .PHONY: views handoff_sdc check_views check_handoff_sdc check_views_cases update_views
