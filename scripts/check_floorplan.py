@@ -22,14 +22,50 @@ class Failures:
         return condition
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Settings of the flow files in the order the flow reads them, the last value winning."""
     settings = {}
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
+                if match:
+                    settings[match.group(1)] = match.group(2).strip('"')
+    return settings
+
+
+def read_pin_order(path):
+    """Signal pins of an abstract LEF by edge, in their order along it (west to east, south to north)."""
+    width = height = None
+    centres = {}
+    pin = use = None
     with open(path) as handle:
         for line in handle:
-            match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2).strip('"')
-    return settings
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "SIZE" and width is None:
+                width, height = float(words[1]), float(words[3])
+            elif words[0] == "PIN":
+                pin, use = words[1], None
+            elif words[0] == "USE":
+                use = words[1]
+            elif words[0] == "RECT" and pin and use == "SIGNAL":
+                x1, y1, x2, y2 = (float(value) for value in words[1:5])
+                centres[pin] = ((x1 + x2) / 2, (y1 + y2) / 2)
+    if width is None or not centres:
+        raise ValueError("%s has no SIZE or no signal pins" % path)
+    return edge_order(centres, (0.0, 0.0, width, height))
+
+
+def edge_order(centres, die):
+    edges = {}
+    for name, (x, y) in centres.items():
+        distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+        side = min(distances, key=distances.get)
+        along = y if side in ("west", "east") else x
+        edges.setdefault(side, []).append((along, name))
+    return {side: [name for along, name in sorted(entries)] for side, entries in edges.items()}
 
 
 def read_lef(paths):
@@ -91,6 +127,13 @@ def read_def(path):
                 entry["orient"] = words[index + 5]
         components[words[1]] = entry
     design["components"] = components
+    design["taps"] = [entry["placed"] for entry in components.values()
+                      if entry["master"].startswith("TAPCELL") and entry["placed"]]
+    rows = []
+    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0 ;", text, re.M):
+        x, y, count, step = (int(value) for value in match.groups())
+        rows.append((x / scale, y / scale, (x + count * step) / scale))
+    design["rows"] = rows
 
     pins = {}
     for words in statements(text, "PINS") or []:
@@ -162,12 +205,14 @@ def layer_number(name):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append",
+                        help="flow settings file; give a configuration's own file after flow/settings.tcl")
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--chain-spread", type=int, default=1,
                         help="largest difference between chain lengths")
+    parser.add_argument("--pin-order", help="abstract LEF whose pin order along each edge the layout must keep")
     parser.add_argument("--start", help="for an ECO, its start layout: cells placed there are held to the rules there")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
     arguments = parser.parse_args()
@@ -201,6 +246,14 @@ def main():
     print("utilization at floorplan: %.1f%% (target %.0f +- 2)" % (utilization, target))
     failures.check(abs(utilization - target) <= 2.0, "utilization %.1f%% is off %.0f%% +- 2" % (utilization, target))
 
+    # Core ratio, where the settings bound it
+    ratio = (core[2] - core[0]) / (core[3] - core[1])
+    if settings.get("core_ratio_min") or settings.get("core_ratio_max"):
+        low, high = float(settings["core_ratio_min"]), float(settings["core_ratio_max"])
+        print("core: %.3f x %.3f um, ratio %.3f (%.2f to %.2f), long side east-west" % (
+            core[2] - core[0], core[3] - core[1], ratio, low, high))
+        failures.check(low <= ratio <= high, "core ratio %.3f is outside %.2f to %.2f" % (ratio, low, high))
+
     # Macros: orientation, pin edges, pairs and corners
     macros = {name: component for name, component in placed["components"].items()
               if lef.get(component["master"], {}).get("block")}
@@ -233,6 +286,14 @@ def main():
         channel = east_box[0] - west_box[2]
         failures.check(channel >= float(settings["min_row_width"]) + 2 * halo,
                        "bank pair %d channel of %.2f um is too narrow" % (k, channel))
+        rows = [row for row in floorplan["rows"] if west_box[2] <= row[0] and row[2] <= east_box[0]
+                and row[1] >= min(west_box[1], east_box[1])]
+        untapped = [row for row in rows if not any(tap[1] == row[1] and row[0] <= tap[0] < row[2]
+                                                    for tap in floorplan["taps"])]
+        print("bank pair %d: channel %.2f um, %d rows of %.2f um, %d without a tap" % (
+            k, channel, len(rows), max([row[2] - row[0] for row in rows] or [0]), len(untapped)))
+        failures.check(rows, "bank pair %d has no rows in its channel" % k)
+        failures.check(not untapped, "bank pair %d has %d channel rows without a tap" % (k, len(untapped)))
         for bank_name, bank_box in ((west_name, west_box), (east_name, east_box)):
             failures.check(bank_box[3] >= core[3] - tolerance, "bank %s is not on the north edge" % bank_name)
     # The M4 supply bars of banks standing back to back would break spacing.
@@ -319,10 +380,26 @@ def main():
         layer = settings["pin_layer_vertical"] if side in ("north", "south") else settings["pin_layer_horizontal"]
         failures.check(pin["layer"] == layer, "pin %s is on %s, not %s" % (name, pin["layer"], layer))
         if wanted == "north" and middle:
-            failures.check(middle[0] <= x <= middle[1], "pin %s is outside the middle channel" % name)
+            overhang = float(settings.get("north_pin_overhang", 0))
+            failures.check(middle[0] - overhang <= x <= middle[1] + overhang,
+                           "pin %s is outside the middle channel and its %.1f um overhang" % (name, overhang))
         if wanted == "south" and weights is not None:
             failures.check((die[0] + die[2]) / 2 <= x <= weights[2][0], "pin %s is not under the MLP and argmax" % name)
     print("pins by edge: %s" % ", ".join("%s %d" % item for item in sorted(side_count.items())))
+
+    # Pin order along each edge against the reference abstract
+    if arguments.pin_order:
+        reference = read_pin_order(arguments.pin_order)
+        placed_order = edge_order({name: pin["placed"] for name, pin in placed["pins"].items()
+                                   if pin["placed"] is not None and name not in ("VDD", "VSS")
+                                   and pin["net"] not in ("VDD", "VSS")}, die)
+        for side in sorted(set(reference) | set(placed_order)):
+            wanted, found = reference.get(side, []), placed_order.get(side, [])
+            first = next((index for index, (a, b) in enumerate(zip(wanted, found)) if a != b), None)
+            same = first is None and len(wanted) == len(found)
+            print("pin order on the %s edge: %d pins, %s" % (side, len(found), "as in the reference" if same else "differs"))
+            failures.check(same, "pins on the %s edge differ from the reference order%s" % (
+                side, "" if first is None else " from %s (reference %s)" % (found[first], wanted[first])))
 
     # Routing layers
     signal_range = (layer_number(settings["signal_layer_bottom"]), layer_number(settings["signal_layer_top"]))
