@@ -157,3 +157,55 @@ list (placement, ports, pins, pin order and outline, without the netlist and
 the clock tree, which new sinks and the scan stitching change), the
 equivalence of the ECO netlist with a full synthesis of the patched RTL, and
 the shift time with seven more flops.
+
+Compact derivative at 70% utilization
+-------------------------------------
+
+The plan's section on the compact derivative was reviewed with its draft
+limits, working the outline, channel, density, pin, routing, drop and
+port-budget figures through it. Building the power grid added C-1. The
+runs named below are those of ``hornbill_occ_compact``, and their figures
+are in the derivative's run record.
+
+========  ==========  ===========================================  ==============================================  ==============================
+ID        Severity    Failing case                                 Fix                                             Covered by
+========  ==========  ===========================================  ==============================================  ==============================
+DR-17     serious     The plan's core of 27,130 um2 left the       The outline comes from the patched              Floorplan stage of run
+          (as         patched synthesis 27.6 um2 more than         synthesis's own area at 70%: 6,178.6 um2 of     ``compact_route`` (cells,
+          raised)     release 1.0's. At the 700 to 900 cells       cells by the floorplan stage's count, a core    utilization 70.1%); floorplan
+                      first planned for the ECO, the die at 70%    of 202.608 x 133.650 um and a die of            check (70.5% with the taps);
+                      would be 28,730 to 28,790 um2, so 70% and    28,549.9 um2, 150 um2 inside the goal.          sign-off ``goals``
+                      the 28,700 um2 goal could not both hold.                                                     (``die_area_um2``) of run
+                                                                                                                   ``compact_signoff``
+DR-18     minor       The east pair's channel lies wholly over     Every channel keeps its rows, the east pair's   Floorplan check (each pair
+                      the weight macro, so a routing-only          too, each row with a tap cell at both ends.     channel: 311 rows of 8.26 um,
+                      channel there would leave the pair's read                                                    none without a tap; read muxes
+                      mux and hold buffers nowhere to go.                                                          in their channels); sign-off
+                                                                                                                   ``placement``
+DR-19     minor       At release 1.0's share the middle channel    The middle channel is 18.40 um and the pair     Floorplan check (pin edges,
+                      is about 16.6 um, with rows under the 14 um  channels 12.59 um. The north pins keep          order against release 1.0's
+                      tap span, and it cannot become a routing     release 1.0's order and spacing, centred on     abstract, 4 um overhang);
+                      channel, since the front ends stay beside    the middle channel, and 33 of them stand over   sign-off ``placement`` and
+                      the stream pins.                             the neighbouring banks on M5.                   ``routing``
+DR-20     minor       The average density of 61% counted the       Global placement's density is set from the      Global route of each floorplan
+                      channels' rows; without them the logic       count at 0.63 (the cells' 58.2% share of the    in the run record (runs
+                      strip would be 81% to 83% full.              free rows plus 0.05). Regions by data flow      ``compact_fp_free`` to
+                                                                   were tried and made congestion worse, so the    ``compact_fp_reserve``); run
+                                                                   placer fills the channel rows, 55% to 62%.      ``compact_route``: no overflow
+DR-21     minor       A ratio of 1.5 to 1.6 was allowed, quoting   The core's ratio lies between 1.50 and 1.55;    Floorplan stage (fails outside
+                      release 1.0's die ratio of 1.58. A core      at 1.516 the gap is 2.83 um. The weight macro   the bounds); floorplan check
+                      above about 1.55 leaves no gap under the     stands at R0.                                   (core ratio, orientation and
+                      east bank, and a 1.50 core is a 1.48 die.                                                    pin edge of every macro)
+C-1       serious     With no rows between the weight macro and    The M8 mesh runs in VDD and VSS pairs four      Power grid stage
+                      the east bank column, the M8 mesh stopped    rows apart, one pair through the middle of the  (``check_power_grid``);
+                      at both macros and the column was cut off    gap, and the macro grids keep no halo on the    sign-off ``grid`` and ``ir``
+                      from the grid (PSM-0069 on VSS). Straps      edges that face it.                             of run ``compact_signoff``
+                      over both macros joined it only through
+                      the macros' own M4 bars.
+========  ==========  ===========================================  ==============================================  ==============================
+
+Recomputed without a fault: the core of about 205 x 132 um at 1.55 with a
+1.5 um gap, the 71 um of channels, a strip about 46 um tall, the track
+counts of a 13 um pair channel and over the banks, the port budgets (417 ps
+for a texel input), the drop at the old strap pitch, and the limits, which
+equal ``hornbill_occ_eco1``'s but for the die goal.

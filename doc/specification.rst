@@ -487,6 +487,149 @@ With seven more flops the chains of the 1.125 GHz ECO layout hold 1050,
 1050, 1050, 1049, 1051, 1054, 1050 and 1051 flops, against 1049 or 1050 in
 the base (the ECO's run record, Sign-off of the ECO layouts).
 
+Compact derivative at 70% utilization
+-------------------------------------
+
+``hornbill_occ_compact`` is the 1.125 GHz design with release 1.2's function
+(the tie flag of ECO 1) laid out anew in a smaller outline, to cut die cost.
+It is a new layout, not an ECO: a full synthesis of the patched RTL (the
+patches in ``eco/`` applied to ``build/eco1/src``, as the ECO configurations
+build it) goes through every stage of the flow on its own floorplan. The
+clock, modes, uncertainties, OCV, port budgets, layers, IR-drop limit, SLVT
+cap, lane count and throughput are those of the 1.125 GHz design, so the
+derivative reads its mode SDC files. Its limits (``hornbill_occ_compact``)
+are those of ``hornbill_occ_eco1`` with a die of at most 28,700 um2.
+``make VARIANT=compact`` builds it in ``build/compact``, with its settings in
+``flow/settings_compact.tcl``, read after ``flow/settings.tcl`` as a grade's
+are. Every flow change it needs is a setting whose default leaves the four
+released layouts as they were.
+
+**Outline.** The core is sized at 70% by the floorplan stage's own count
+(standard cells and macros over the core area), from the patched netlist's
+area, not release 1.0's:
+
+=========================================  ===============  ===============
+Figure                                     Release 1.0      Derivative
+=========================================  ===============  ===============
+Cells of the synthesized netlist           6,171.5 um2      6,178.6 um2
+Macros (8 x 16.72 x 84.0 + 33.25 x 46.8)   12,791.9 um2     12,791.9 um2
+Core (um)                                  232.794 x        202.608 x
+                                           145.530          133.650
+Core ratio                                 1.60             1.516
+Utilization at floorplan                   56.0%            70.1%
+Die (um, 2.16 um margin)                   237.114 x        206.928 x
+                                           149.850          137.970
+Die area                                   35,531.5 um2     28,549.9 um2
+=========================================  ===============  ===============
+
+(6,178.6 + 12,791.9) / 0.70 gives a core of 27,101 um2, and the ratio of
+1.515 then gives 202.608 x 133.650 um on the site and row grid, 70.1%. The
+die is 19.6% smaller than release 1.0's and 150 um2 inside the goal. The
+height is set by the macros: the weight macro (46.8 um) fits under the east
+bank column (84.0 um) only when the core is at least 130.8 um tall plus the
+gap between them. At a core ratio of 1.55 that gap is 1.5 um, at 1.50 it is
+3.7 um, and at 1.515 it is 2.83 um (design review DR-21). The floorplan
+stage fails a core ratio outside 1.50 to 1.55, and the floorplan check holds
+it again.
+
+**Macros and channels.** The bank row keeps release 1.0's order along the
+north edge, four facing pairs with the outer banks flush with the core's
+sides. The 133.76 um of banks leave 68.74 um of the width. The middle
+channel is 18.40 um (``middle_channel_width``), at least the 18.3 um that a
+14 um row and two halos need, because the packet front end and the loader
+belong beside the stream pins (DR-19). Each pair channel gets the rest,
+12.59 um, with rows of 8.26 um. Every channel keeps its rows, the east
+pair's too, since the weight macro lies wholly under that channel (DR-18).
+Rows that short get no tap from the tap spacing, but the end caps of every
+row are tap cells, so each channel row has a tap at both ends. The weight
+macro stands in the south-east corner at R0 with its pins facing west
+across its 5.4 um pin-access channel (DR-7, DR-21).
+
+**Pins.** Every edge keeps release 1.0's pins in their order and at their
+spacing (``pin_order_reference``), at new places, so the top's routing to
+the slot keeps its shape:
+
+- North: the 199 stream pins on M5, centred on the middle channel, from
+  92.12 to 114.78 um. The span of 22.7 um is wider than the channel, so 33
+  pins stand over the two neighbouring banks (10 west, 23 east), which block
+  only M1 to M4.
+- South: the 66 result pins on M5, centred between the die's middle and the
+  weight macro's pin-access channel, under the MLP and argmax.
+- West: the 17 scan pins on M4 between the core's bottom and the bank row,
+  their spacing scaled by 0.804 to fit the lower strip.
+
+**Where the cells go.** About 6,800 um2 of cells at global placement share
+11,671 um2 of free rows, 3,945 um2 of them in the channels. Global
+placement's target density is set from this count: the cells' share of the
+free rows (58.2%) plus 0.05 for what repair and the tree add later (about
+9% of the area), 0.63 in all, against release 1.0's 0.60 on 39% (DR-20). The
+plan put the units by data flow: the front ends in the middle channel, each
+bank queue of the gather with its word capture beside the pair that it
+reads, the gather and blend under the middle of the bank row, the MLP east
+of them and the argmax and result sender on the south edge. Placement
+regions that hold units to those places were judged at global route and
+made congestion worse (the derivative's run record, Floorplans at 70%):
+the bank queues in their channels drew long wires from the narrow channels
+to the blend and the corner unit (1,966 edges over capacity), the front
+ends in the middle channel crowded the pin entry (1,450 over and -120 ps),
+and the blend under the middle of the bank row gave 26 over. The layout
+therefore leaves the units to timing-driven placement at that density,
+with only the read muxes held in their channels. Run ``compact_route``
+placed them as below:
+
+======================  ============================  ============================
+Unit                    Planned place                 Placed (run ``compact_route``)
+======================  ============================  ============================
+Read muxes              Their pair's channel          Their pair's channel (all
+                                                      512 cells)
+Bank queues             Beside their pair channels    Queues 0 and 1 under pair 1
+                                                      and in its channel, queues 2
+                                                      and 3 in and under the middle
+                                                      channel
+Gather corner unit      Under the middle              Upper middle channel and
+                                                      strip
+Blend                   Under the middle              West end of the strip and
+                                                      pair 0's channel
+MLP                     East of gather and blend      Along the south of the strip,
+                                                      layer two east by the weight
+                                                      macro
+Argmax, result sender   South edge under the MLP      South edge, x 130 to 142 um,
+                                                      over the result pins
+Front ends              Middle channel                Texel loader at the top of
+                                                      pair 2's channel, packet
+                                                      front end east in the strip
+======================  ============================  ============================
+
+The channels' rows end up 55% to 62% full, against 39% on average in
+release 1.0.
+
+**Power grid.** The grid keeps release 1.0's form (M1 and M2 rails, M9
+straps as the block's supply pins with two-column stacks, an M8 mesh), with
+the strap pitch over the logic strip tightened from 10.8 to 8.1 um, because
+the same logic power now runs on about 60% of the row area. The plan
+expected the drop on VSS to rise from 1.93% to about 2.6% at the old pitch,
+and the rail drop falls with the square of the distance between stacks. The
+gap of 2.83 um between the weight macro and the east bank column is too
+small for rows, so nothing joined that column to the rest of the grid: the
+M8 mesh stops at the macros, and pdngen's connectivity check failed on VSS
+(PSM-0069) with the column cut off. The mesh's VDD and VSS straps therefore
+run as a pair four rows apart, and one pair lies in the middle of that gap,
+found from the two macros (``mesh_gap_rows``). The macro grids keep no halo
+on the edges that face the gap, so that pair crosses the whole core. M8
+carries no signals, so the paired straps cost no routing. The sign-off's
+static drop (run ``compact_signoff``) is 0.94% on VDD and 0.90% on VSS,
+against release 1.0's 1.28% and 1.93% (estimates, on the SRAMs' fixed
+powers).
+
+**Routing.** Over the banks M6 is the only horizontal signal layer, and the
+macro grids' stack pads on every supply bar are already out of its
+capacity there, so the global route's 0.20 reserve counted them twice at
+the banks' corners. M6 keeps a reserve of 0.15 (``route_layer_adjustments``).
+Where the channel rows are full, the legaliser pushed two returned read-mux
+cells just below their channel, so the placement stage returns the cells
+astray a second time, 3 um up the channel, and legalises again. The
+released layouts have no cell astray and are unchanged.
+
 Verification
 ------------
 
