@@ -29,3 +29,17 @@ release_1.2,hornbill_occ,2026-12-23,signoff,40.1,0,12.7,0,0,20292,make signoff f
 release_1.2,hornbill_occ_1250,2026-12-23,signoff,46.7,0,15.0,0,0,20586,make signoff from a clean checkout of 2b494cc: SIGNOFF PASS (30 passed); release bars pass; own checks pass; final DEF equal to release 1.1's; see release.rst
 release_1.2,hornbill_occ_eco1,2026-12-23,signoff,33.8,0,12.7,0,0,20315,make signoff from a clean checkout of 2b494cc: SIGNOFF PASS (31 passed); release bars pass; own checks pass; final DEF equal to eco1_signoff's; power split rerun after b49f2f8; see release.rst
 release_1.2,hornbill_occ_1250_eco1,2026-12-23,signoff,23.8,0,12.2,0,0,20611,make signoff from a clean checkout of 2b494cc: SIGNOFF PASS (31 passed); release bars pass; own checks pass; final DEF equal to eco1_1250_signoff's; power split rerun after b49f2f8; see release.rst
+compact_grid_island,hornbill_occ_compact,2026-12-23,2_power_grid (failed),-,-,-,-,-,-,70% floorplan with release 1.0's grid at an 8.1 um pitch: the east bank column and weight macro cut off from VSS (PSM-0069); no rows in the 2.83 um gap between the macros; see compact.rst
+compact_grid_link,hornbill_occ_compact,2026-12-23,2_power_grid,-,-,-,-,-,-,M9 straps in VDD/VSS pairs with one pair over both the weight macro and the bank above it: joined only through the macros' M4 bars (PSM-9097); kept for the trials below and replaced; see compact.rst
+compact_fp_free,hornbill_occ_compact,2026-12-23,6_2_global_route,14.8 (flow),0,13.5 (flow),8,-,20203,free placement at density 0.68 on the paired grid; 8 single-track edges over; map 97.1% at most; see compact.rst
+compact_fp_channels,hornbill_occ_compact,2026-12-23,6_2_global_route,6.5 (flow),0,13.8 (flow),1966,-,20550,bank queues held to their pair channels and front ends to the middle channel; long wires back to the strip; dropped; see compact.rst
+compact_fp_front,hornbill_occ_compact,2026-12-23,6_2_global_route,-120.1 (flow),-2260.3 (flow),9.2 (flow),1450,-,20266,front ends held to the middle channel: pin entry crowded (113%); bias path lost 120 ps; dropped; see compact.rst
+compact_fp_density,hornbill_occ_compact,2026-12-23,6_2_global_route,21.0 (flow),0,13.4 (flow),3,-,20192,free placement at the density from the count (0.63); edges over under M9 strap pairs; see compact.rst
+compact_fp_blend,hornbill_occ_compact,2026-12-23,6_2_global_route,17.5 (flow),0,13.7 (flow),26,-,20225,blend held to the strip under pairs 1 to 2; queues 2 and 3 pulled west; dropped; see compact.rst
+compact_fp_density61,hornbill_occ_compact,2026-12-23,6_2_global_route,15.8 (flow),0,13.8 (flow),4,-,-,free placement at 0.61; edges over under M9 strap pairs; see compact.rst
+compact_fp_mesh,hornbill_occ_compact,2026-12-23,6_2_global_route,18.5 (flow),0,12.3 (flow),2,-,-,alternating M9 straps and an M8 VDD/VSS pair through the gap: grid joined by wires; 2 M6 edges over a bank corner; see compact.rst
+compact_fp_reserve,hornbill_occ_compact,2026-12-23,6_2_global_route,19.4 (flow),0,12.3 (flow),1,-,20224,M6 reserve 0.15 over the banks; one M2 edge in the MLP one track over; see compact.rst
+compact_fp_density66,hornbill_occ_compact,2026-12-23,6_2_global_route,15.9 (flow),0,13.3 (flow),68,-,20278,density 0.66; dropped; see compact.rst
+compact_route_1,hornbill_occ_compact,2026-12-23,6_final,23.6 (flow),0,13.7 (flow),0,0,-,first route: 0 violations; sign-off slack and electrical passed (+30.8/+13.4 ps); floorplan check failed on 2 read-mux cells legalised below their channels; see compact.rst
+compact_route,hornbill_occ_compact,2026-12-24,6_final,24.0 (flow),0,9.8 (flow),0,0,20217,read muxes returned twice; floorplan check and project checks pass; sign-off slack +35.3 ps and hold +10.9 ps; see compact.rst
+compact_signoff,hornbill_occ_compact,2026-12-24,signoff,35.3,0,10.9,0,0,20217,whole sign-off of compact_route: SIGNOFF PASS (29 passed) after --record wrote its rows; release bars pass (30 passed); die 28549.9 um2; 49207 cells; SLVT 4.58%; 62.53 mW; IR 0.94%/0.90%; see compact.rst

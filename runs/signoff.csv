@@ -59,3 +59,18 @@ hornbill_occ_1250_eco1,setup_slack_ns,0.023751
 hornbill_occ_1250_eco1,synth_cells,45098
 hornbill_occ_1250_eco1,timed_endpoints,36566
 hornbill_occ_1250_eco1,wire_length_um,376252
+hornbill_occ_compact,bench_lanes,32
+hornbill_occ_compact,bench_query_interval_cycles,16
+hornbill_occ_compact,bench_workload_queries,2048
+hornbill_occ_compact,cell_area_um2,7306.21
+hornbill_occ_compact,core_area_um2,24552.6
+hornbill_occ_compact,die_area_um2,28549.9
+hornbill_occ_compact,excepted_endpoints,0
+hornbill_occ_compact,exceptions,2
+hornbill_occ_compact,hold_slack_ns,0.010867
+hornbill_occ_compact,period_ns,0.889
+hornbill_occ_compact,power_mw,62.5287
+hornbill_occ_compact,setup_slack_ns,0.035264
+hornbill_occ_compact,synth_cells,43494
+hornbill_occ_compact,timed_endpoints,36566
+hornbill_occ_compact,wire_length_um,366146

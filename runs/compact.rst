@@ -1,0 +1,266 @@
+Compact derivative: run record
+==============================
+
+``hornbill_occ_compact`` is release 1.2's function (the tie flag) laid out
+anew at 70% utilization, from a full synthesis of the patched RTL. The runs
+that decided it are below, in order, failed ones too, each with its row in
+``runs.csv``. Slacks marked "flow" are the router's timing of its own
+extraction; the others are the sign-off command's. Power and IR drop rest
+on the SRAMs' typical-only views and fixed powers, so they are estimates.
+Every run used six threads (``thread_count`` in the derivative's settings).
+
+Outline
+-------
+
+The full synthesis of the patched RTL (``make VARIANT=compact synth``) has
+43,494 cells (43,503 with the macros) and 18,703.5 um2 with the macros. It
+estimates the 889 ps clock missed by 3 ps before layout, and puts
+16.9% of the cells on SLVT. The floorplan stage counts the netlist's cells
+at 6,178.6 um2 and the macros at 12,791.9 um2::
+
+    Cells 6178.6 um2, macros 12791.9 um2
+    Core 202.608 x 133.650 um, die 206.928 x 137.970 um, utilization 70.1%
+    Bank channels 12.59 um, middle channel 18.40 um
+
+(6,178.6 + 12,791.9) / 0.70 = 27,101 um2 of core. At a ratio of 1.515 that
+is 202.6 x 133.8 um, and the site (0.054 um) and row (0.27 um) grids give
+202.608 x 133.650 um, 27,078.6 um2 and 70.1%. With the 2.16 um margin the
+die is 206.928 x 137.970 um, 28,549.9 um2, 19.6% less than release 1.0's
+35,531.5 um2 and 150 um2 inside the goal. Ratios from 1.50 to 1.55 all give
+69.9% to 70.1% and dies of 28,550 to 28,600 um2, and 1.515 gives at least 70%
+with the widest channels for that, and a gap of 2.83 um between the weight
+macro and the east bank column. The floorplan check counts the taps as well
+and reads 70.5%.
+
+Power grid
+----------
+
+``compact_grid_island``: the first floorplan with release 1.0's grid at an
+8.1 um strap pitch. The power grid stage stopped::
+
+    [WARNING PSM-9098] Cut off from the main part of net VSS: 1 part(s) with 626 cell and 2 block pins.
+      The largest: (171.504, 2.151) - (204.754, 135.819) um, ... (first u_buf1.u_bank3.u_macro/VSS), with a port.
+    [ERROR PSM-0069] Check connectivity failed on VSS.
+
+The east column (the weight macro, the east pair's banks and their channel)
+had no rows in the 2.83 um gap between the macros, and pdngen cuts the M8
+mesh at every macro and its halo, so no wire joined the column to the rest.
+A first fix laid the M9 straps in VDD and VSS pairs of 0.96 um, 0.5 um apart,
+with one pair centred on the 3.92 um that the weight macro shares with the
+bank above it (``compact_grid_link`` in the table of runs). The grid check
+passed, but with::
+
+    [WARNING PSM-9097] Net VDD hangs together only through the pins of blocks, which a sign-off may
+      not count. No wire or via joins to the main part: 3 part(s) ...
+
+The pair over both macros reaches the column only through the macros' own
+M4 bars. A single extra VSS strap beside an alternating grid was not drawn
+by pdngen at all. Floorplans ``compact_fp_free`` to ``compact_fp_density61``
+below still ran on that paired grid, which the scripts no longer hold. The fix in the signed-off layout keeps
+release 1.0's alternating 1.6 um M9 straps at 8.1 um and puts the M8 mesh
+in VDD and VSS pairs four rows apart, one pair in the middle of the gap
+(rows 176 and 180, 49.82 and 50.90 um), with no macro-grid halo on the
+edges that face it. Both straps then run from the west edge across the
+whole core, and the grid check passes with no warning.
+
+Floorplans at 70%
+-----------------
+
+Each floorplan was taken through the clock tree and the trial global route
+(``make VARIANT=compact global_route``: the route stage's global route and
+its repair, saved before detailed routing). Overflow is counted against the
+capacity less the reserve, as the route stage reports it, and "short" edges
+lack real tracks. The congestion maps come from ``make VARIANT=compact
+picture_congestion``. Setup and hold are the flow's on global routes (SS
+and FF).
+
+=========================  =====================================  ========  =====  ========  =======  ===============================================
+Run                        Floorplan                              Density   Over-  Setup     Hold FF  Worst setup path on global routes
+                                                                            flow   (ps)      (ps)
+=========================  =====================================  ========  =====  ========  =======  ===============================================
+``compact_fp_free``        Free placement, paired M9 grid         0.68      8      +14.8     +13.5    ``u_mlp.row_two_q[32]`` to a lane product
+``compact_fp_channels``    Bank queues in their pair channels,    0.68      1,966  +6.5      +13.8    ``scan_en`` to a tile buffer's clock gate
+                           front ends in the middle channel
+``compact_fp_front``       Front ends in the middle channel       0.68      1,450  -120.1    +9.2     ``u_pkt_rx.bias_wr_data[23]`` to a bias word
+``compact_fp_density``     Free placement                         0.63      3      +21.0     +13.4    ``u_mlp.row_two_q[25]`` to a lane product
+``compact_fp_blend``       Blend in the strip under pairs 1 to 2  0.63      26     +17.5     +13.7    ``u_mlp.row_two_q[97]`` to a lane product
+``compact_fp_density61``   Free placement                         0.61      4      +15.8     +13.8
+``compact_fp_mesh``        Alternating M9, M8 pair in the gap     0.63      2      +18.5     +12.3
+``compact_fp_reserve``     As before, M6 reserve 0.15             0.63      1      +19.4     +12.3    ``u_gather.corner_texel[66]`` to a blend product
+``compact_fp_density66``   As before                              0.66      68     +15.9     +13.3    ``u_gather.corner_texel[104]`` to a blend product
+``compact_route``          As before, read muxes returned twice   0.63      0      +19.6     +13.9    ``u_gather.corner_texel`` to a blend product
+=========================  =====================================  ========  =====  ========  =======  ===============================================
+
+No floorplan left an edge short of real tracks after the repair. The
+regions of ``compact_fp_channels`` and ``compact_fp_front`` were far worse:
+
+- ``compact_fp_channels`` put each bank queue (about 347 um2 with its word
+  capture) into the 8.26 um rows of its pair's channel, 6 um deep into the
+  strip, and the front ends into the middle channel. The queues spread up
+  the whole 84 um of their channels, and their read words and the corner
+  unit's addresses ran back down to the strip: M7 rose from 12.5% to 36.4%
+  of its capacity, total demand from 20.9% to 36.6%, and 2.7% of the die
+  was over capacity (``Tightest area (110.6, 51.3) (112.9, 53.6) um: 114%``,
+  at the foot of the middle channel).
+- ``compact_fp_front`` held only the front ends to the middle channel. They
+  crowded its top beside the 199 pins, the pin wires had no room over the
+  overhanging banks (``Tightest area (115.1, 135.7) (117.4, 138.0) um:
+  113%``, in the die margin over the east bank), and the map's fullest
+  gcell stood at 102.9% with 8,428 above 90%. Repair on those wires lost
+  the bias path by 120 ps.
+- ``compact_fp_blend`` held the blend (1,110 um2) to the strip under the
+  middle of the bank row. The placer then pulled the bank queues of pairs
+  2 and 3 west to it (queue 3's median x from 106 to 70 um), and 26 edges
+  were over.
+
+Left free at 0.68, the placer put the blend at the west end of the strip,
+the MLP along the south edge and the queues between pairs 1 and 2, with 8
+single-track edges over (the map's fullest gcell at 97.1%, 2,906 above 90%).
+At the density from the count (0.63, ``compact_fp_density``) three were
+left, and at 0.61 four. Every remaining edge lay under an M9 strap pair:
+at (92.3, 57.6) um and (141.4, 58.7) um on VSS straps, at (124.3, 73.5)
+and (155.6, 5.7) um on pairs. Under a pair the rail stacks of both nets
+sit side by side, and their M5 to M7 pads take twice the tracks of one
+strap, so the pairs were dropped with the grid fix above.
+``compact_fp_mesh`` then left two edges at (84.4, 55.3) um, on M6 over the
+south-east corner of bank ``u_buf1.u_bank1``, under a VDD strap, where the
+macro grid's stacks on each of the bank's supply bars are already out of
+M6's capacity. With M6's reserve at 0.15 (``compact_fp_reserve``) one M2
+edge in the MLP stayed over by one track (capacity 12, usage 13, at
+(124.8, 4.6) um). A higher density (0.66) gave 68.
+
+``compact_route_1``: the first route of that floorplan. The route stage's
+global route had no overflow, detailed routing ended with 0 violations,
+and the ECO stage found nothing failing (flow: setup +23.6 ps, hold +13.7
+ps at FF), and sign-off's ``slack`` and ``electrical`` passed (setup +30.8 ps,
+hold +13.4 ps). The floorplan check failed::
+
+    FAIL: bank pair 0 has 1 read mux cells outside its channel, such as u_gather.g_bank\[0\].u_queue._1693_
+    FAIL: bank pair 2 has 1 read mux cells outside its channel, such as u_gather.g_bank\[2\].u_queue._1412_
+
+Placement had moved 11 read-mux cells back into their channels, but the
+channel rows near the banks' lower edge were full, and the legaliser put
+two of them into the strip's top row (``_1693_`` at (30.78, 49.14) um,
+below the channel's limit of 49.63 um). Fix: the cells astray after
+legalisation go back a second time, 3 um up the channel, and are legalised
+again. Release 1.0's placement has none astray and is unchanged.
+
+``compact_route``: the signed-off layout. Placement returned 11 and then 2
+read-mux cells. The route stage's global route ended with no overflow
+(total demand 19.8%), detailed routing with 0 violations, and the ECO stage
+found nothing failing (flow: setup +24.0 ps at SS, hold +9.8 ps at FF). The
+floorplan check passed (70.5%, core ratio 1.516, 311 rows of 8.26 um in
+every pair channel with none untapped, 512 read-mux cells in their
+channels, pins in release 1.0's order on all three edges, weight macro at
+R0 with its pins west, 8 chains of 1,050 and 1,051 flops). Its congestion
+map's fullest gcell stands at 94.3%, with 2,647 of 87,846 gcells above 90%
+(against 97.1% and 2,906 for ``compact_fp_free``). They lie along the lower
+edge of bank ``u_buf1.u_bank1`` and the foot of the pair 1 channel, where
+the read buses of pairs 0 and 1 turn into the strip, at the top of the
+middle channel beside the stream pins, and along the south edge between
+the MLP's second layer and the weight macro.
+
+Worst paths
+-----------
+
+The setup paths that bind are the gather's corner register into a blend
+product, as in release 1.0, and the blend's running sum. From the final
+layout (flow, SS)::
+
+    Startpoint: u_gather.corner_texel[58]$_DFFE_PP_
+    Endpoint: u_blend.product[7][16]$_DFFE_PP_
+              24.03   slack (MET)
+    Startpoint: u_blend.sum_open$_SDFFE_PP0P_
+    Endpoint: u_blend.sum[4][21]$_DFFE_PP_
+              30.58   slack (MET)
+
+The lanes' products (``row_two_q`` into ``product``) bound the free
+floorplans at 0.68 and 0.63 with the paired grid, where the second layer's
+lanes lay furthest from the weight macro. Hold at FF binds on a scan path,
+``scan_in[2]`` into ``u_blend.sum[15][10]/SI`` (flow +9.8 ps).
+
+Sign-off
+--------
+
+``compact_signoff``: whole sign-off of ``compact_route`` (``signoff run
+signoff/hornbill_occ_compact.toml``). The first run passed 29 checks and
+failed only ``record``, for want of the configuration's rows in
+``signoff.csv``, which the run with ``--record`` then wrote::
+
+    SIGNOFF FAIL hornbill_occ_compact (not signed off): 29 passed; failed: record;
+      not applicable: frozen, antenna, levels, faults
+
+The run with ``--record`` (the same layout) then gave::
+
+    SIGNOFF PASS hornbill_occ_compact: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+and the release bars (``--release``), in which ``record`` holds the run to
+those rows, gave::
+
+    SIGNOFF PASS hornbill_occ_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The early sign-off on the placed DEF (``--early``) passed its five checks
+(lock, sdc, constrained, exceptions and the tap rule).
+
+Slack, from the sign-off's items:
+
+=========================  ==========  ===================================================================
+Item                       Slack       Path
+=========================  ==========  ===================================================================
+setup/func/SS              +35.3 ps    ``u_blend.sum_open`` to ``u_blend.sum[4][21]``
+output_setup/func/SS       +160.8 ps   ``u_blend.product[13][19]`` to ``scan_out[0]``
+hold/func/FF               +10.9 ps    ``scan_in[2]`` to ``u_blend.sum[15][10]/SI``
+output_hold/func/FF        +57.3 ps    ``u_res_tx.out_result[35]`` to ``res_data[35]``
+hold/func/SS               +35.3 ps    ``u_res_tx.out_result[25]`` to ``u_res_tx.skid_result[24]/SI``
+setup/shift/SS             +4.7215 ns  ``scan_in[0]`` to ``u_blend.sum[13][14]/SI``
+=========================  ==========  ===================================================================
+
+SRAM inputs (``make VARIANT=compact sram_paths``, estimates): setup at SS
++119.5 ps (``u_gather.g_bank[0].u_queue.pending[2]`` into
+``u_buf1.u_bank0`` ``ce_in``), hold at FF +16.3 ps (into the weight macro's
+``wd_in[82]``), against +158.8 and +14.4 ps in release 1.0. The bank
+address and enable paths now cross from the queues to the banks' channels.
+
+Against release 1.2's 1.125 GHz configuration (``hornbill_occ_eco1``, run
+``release_1.2``):
+
+=====================================  ======================  =======================
+Figure                                 ``hornbill_occ_eco1``   Derivative
+=====================================  ======================  =======================
+Die                                    35,531.5 um2            28,549.9 um2 (-19.6%)
+Utilization at floorplan               56.0%                   70.1%
+Setup at SS                            +33.8 ps                +35.3 ps
+Hold at FF                             +12.7 ps                +10.9 ps
+Cells of the final netlist             50,111 + 207            49,207
+SLVT share of the final netlist        6.43%                   4.58%
+Power at TT on the workload            62.25 mW                62.53 mW
+Static IR drop, VDD / VSS              1.28% / 1.93%           0.94% / 0.90%
+Clock skew at SS (clock report)        21.6 ps                 28.0 ps
+Port registers from the mean, SS       11.3 ps                 10.6 ps
+=====================================  ======================  =======================
+
+Power and drop are estimates. The drop fell although the same power runs
+on 60% of the row area: the strap pitch went from 10.8 to 8.1 um, and the
+rail distance to the nearest stack with it, and the M8 pair through the
+gap feeds the east column from both sides. The clock tree spans a smaller
+die with the same 8,414 sinks, yet its skew at the registers rose by 6 ps
+and the SRAM clocks lead the mean register arrival by 34.3 ps against 29.7
+in release 1.0 (aim 30 ps). The cause was not looked into, and every clock
+item of the sign-off passed. The worst hold at FF is a scan input into a
+blend flop, +10.9 ps, above the 4 to 6 ps by which a top's flat timing can
+read a block's hold worse.
+
+Project checks (``make VARIANT=compact project_checks``) passed on the
+final netlist: the scan shift through all eight chains (1,050 and 1,051
+flops, 2,166 cycles, no error), the four-state reset check on the patched
+RTL and on the final netlist, the SLVT share (4.58% of 49,207 cells), the
+floorplan check, the views' failure cases and the clock report. The
+floorplan check's own failure cases (``make VARIANT=compact
+check_floorplan_cases``) fail as they should on a mirrored weight macro,
+two swapped north pins and core ratio bounds that the layout misses.
+
+What was not run: the equivalence proof of the placed netlist by the
+project's own target (``make VARIANT=compact equiv_placed``), since
+sign-off's ``equiv`` and ``rtl`` passed on the final netlist, CI's part for
+the derivative, the hand-off package, and ``make signoff`` from a clean
+checkout.
