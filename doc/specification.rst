@@ -605,8 +605,9 @@ release 1.0.
 
 **Power grid.** The grid keeps release 1.0's form (M1 and M2 rails, M9
 straps as the block's supply pins with two-column stacks, an M8 mesh), with
-the strap pitch over the logic strip tightened from 10.8 to 8.1 um, because
-the same logic power now runs on about 60% of the row area. The plan
+the strap pitch tightened from 10.8 to 8.1 um across the core, because the
+same logic power now runs on about 60% of the row area of the logic strip
+and channels. The plan
 expected the drop on VSS to rise from 1.93% to about 2.6% at the old pitch,
 and the rail drop falls with the square of the distance between stacks. The
 gap of 2.83 um between the weight macro and the east bank column is too
