@@ -96,11 +96,24 @@ SIGNOFF_OUT := $(BUILD)/signoff
 
 # The speed grade's part: its flow through detailed placement, the
 # equivalence of its placed netlist and its early sign-off. Each ECO
-# configuration's part: the function checks on the patched sources.
+# configuration's part: the function checks on the patched sources. The
+# compact derivative's part: its flow through detailed placement, its early
+# sign-off and its floorplan check with the failing cases. It reads the same
+# patched RTL and bench as the ECO configurations, whose function checks
+# therefore serve it too. Its flow runs beside the grade's part and the
+# function checks, after the patched sources are made once.
+CI_COMPACT_LOG := $(ROOT)/build/ci_compact.log
 ci: model_tests signoff_function place equiv_placed signoff_early check_floorplan check_floorplan_cases
-	$(MAKE) -f $(ROOT)/Makefile GRADE=1250 place equiv_placed signoff_early
-	$(MAKE) -f $(ROOT)/Makefile ECO=eco1 eco_model_tests signoff_function
-	$(MAKE) -f $(ROOT)/Makefile GRADE=1250 ECO=eco1 signoff_function
+	$(MAKE) -f $(ROOT)/Makefile ECO=eco1 eco_sources
+	@status=0; \
+	$(MAKE) -f $(ROOT)/Makefile VARIANT=compact place signoff_early check_floorplan check_floorplan_cases \
+	  > $(CI_COMPACT_LOG) 2>&1 & compact=$$!; \
+	$(MAKE) -f $(ROOT)/Makefile GRADE=1250 place equiv_placed signoff_early || status=1; \
+	$(MAKE) -f $(ROOT)/Makefile ECO=eco1 eco_model_tests signoff_function || status=1; \
+	$(MAKE) -f $(ROOT)/Makefile GRADE=1250 ECO=eco1 signoff_function || status=1; \
+	wait $$compact || { echo "compact derivative: failed"; status=1; }; \
+	cat $(CI_COMPACT_LOG); \
+	echo "ci: exit $$status"; exit $$status
 
 model_tests:
 	cd $(ROOT) && PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider tests/test_model.py
@@ -324,18 +337,20 @@ endif
 # Patched sources of the ECO: copies of the released RTL, testbench, model
 # and test inputs with the patches in eco/ applied
 .PHONY: eco_sources eco_patch
+# Each call patches a copy of its own, so that calls from parts of CI that run
+# side by side do not write into one folder.
 eco_sources:
-	@rm -rf $(ECO_SOURCE_DIR).new
-	@mkdir -p $(ECO_SOURCE_DIR).new
-	@cp -r $(ROOT)/rtl $(ROOT)/tb $(ROOT)/model $(ROOT)/tests $(ECO_SOURCE_DIR).new/
-	@for patch in $(ECO_PATCHES); do \
-	  patch -p1 -s -d $(ECO_SOURCE_DIR).new < $$patch || { echo "$$patch does not apply"; exit 1; }; \
-	done
-	@# an unchanged copy stays, so that a run reading it is not disturbed
-	@if diff -r -q $(ECO_SOURCE_DIR).new $(ECO_SOURCE_DIR) > /dev/null 2>&1; then \
-	  rm -rf $(ECO_SOURCE_DIR).new; \
+	@mkdir -p $(dir $(ECO_SOURCE_DIR))
+	@copy=$$(mktemp -d $(ECO_SOURCE_DIR).new.XXXXXX); \
+	cp -r $(ROOT)/rtl $(ROOT)/tb $(ROOT)/model $(ROOT)/tests $$copy/; \
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 -s -d $$copy < $$patch || { echo "$$patch does not apply"; rm -rf $$copy; exit 1; }; \
+	done; \
+	: an unchanged copy stays, so that a run reading it is not disturbed; \
+	if diff -r -q $$copy $(ECO_SOURCE_DIR) > /dev/null 2>&1; then \
+	  rm -rf $$copy; \
 	else \
-	  rm -rf $(ECO_SOURCE_DIR) && mv $(ECO_SOURCE_DIR).new $(ECO_SOURCE_DIR); \
+	  rm -rf $(ECO_SOURCE_DIR) && mv $$copy $(ECO_SOURCE_DIR); \
 	fi
 	@echo "patched sources: $(ECO_SOURCE_DIR) ($(notdir $(ECO_PATCHES)))"
 
@@ -357,8 +372,9 @@ scan_check:
 
 # Full sign-off
 #
-# make signoff rebuilds all four configurations one after the other: the
-# 1.125 GHz design, the 1.25 GHz grade, and functional ECO 1 on each. The
+# make signoff rebuilds all five configurations one after the other: the
+# 1.125 GHz design, the 1.25 GHz grade, functional ECO 1 on each, and the
+# compact derivative. The
 # two released layouts must come out as released, byte for byte (their
 # final DEFs' checksums in runs/release_defs.sha256), since each ECO
 # starts from one of them, and so must the ECO layouts of release 1.2
@@ -378,7 +394,8 @@ signoff:
 	$(MAKE) -f $(ROOT)/Makefile GRADE= ECO=eco1 signoff_config || status=1; \
 	$(MAKE) -f $(ROOT)/Makefile GRADE=1250 ECO=eco1 signoff_config || status=1; \
 	(cd $(ROOT) && sha256sum -c runs/release_eco_defs.sha256) || status=1; \
-	echo "all four configurations: exit $$status"; exit $$status
+	$(MAKE) -f $(ROOT)/Makefile VARIANT=compact signoff_config || status=1; \
+	echo "all five configurations: exit $$status"; exit $$status
 
 signoff_config: final views
 	@mkdir -p $(SIGNOFF_OUT)

@@ -379,3 +379,65 @@ and rate, and the outside budgets of each grade. A top holds one
 configuration at a time and must read that configuration's own timing models
 and SDC files. The timing figures of both ECO configurations are in the
 ECO's run record.
+
+Compact derivative
+------------------
+
+``hornbill_occ_compact`` is the 1.125 GHz design with the tie flag of
+functional ECO 1, laid out anew in a smaller outline at 70% utilization. It
+has the function, ports, port budgets, clock, modes, supplies and macro
+name of ``hornbill_occ_eco1``, so a top can take either, but it does not fit
+the slot of the other configurations. ``make VARIANT=compact views`` builds
+its views into ``build/compact/views`` and ``make signoff`` packs them into
+``build/compact/handoff/hornbill_occ_compact_1.2.1`` with the same contents
+as the other packages. The committed copies are in ``tools/views/compact``
+and ``constraints/handoff/compact`` (``hornbill_occ_compact_MODE_CORNER.sdc``).
+The figures below come from run ``compact_signoff`` (the derivative's run
+record) unless another is named.
+
+What differs for the NPU top:
+
+=============================  ======================  ======================
+Figure                         ``hornbill_occ_eco1``   ``hornbill_occ_compact``
+=============================  ======================  ======================
+Die                            237.114 x 149.850 um,   206.928 x 137.970 um,
+                               35,531.5 um2            28,549.9 um2
+Core                           232.794 x 145.530 um    202.608 x 133.650 um
+Signal pins                    M4 and M5               M4 and M5
+Supply pins                    M9                      M9
+Static drop, VDD / VSS         1.28% / 1.93%           0.94% / 0.90%
+(estimate)
+Clock skew at the registers,   21.6 ps                 28.0 ps
+SS
+Setup at SS, hold at FF        +33.8 ps, +12.7 ps      +35.3 ps, +10.9 ps
+Power at TT on the workload    62.25 mW                62.53 mW
+(estimate)
+=============================  ======================  ======================
+
+The pins stay on the same edges and in the same order along each edge as in
+release 1.0 (north: ``clk``, ``rst_n``, the query and texel streams; south:
+the result stream; west: scan), at new positions, and 33 of the north pins
+stand over the neighbouring tile banks. The top's routing to the block keeps
+its shape but not its coordinates, so the top must take the pin positions
+from the derivative's own LEF.
+
+The supply pins are the M9 straps of the block's grid, 1.6 um wide at an
+8.1 um pitch over the whole core (10.8 um in the other configurations),
+alternating VDD and VSS as before. Below them the M8 mesh runs in VDD and
+VSS pairs, one of which passes through the 2.83 um gap between the weight
+macro and the east bank column. The top's M9 and bump grid joins the straps
+as in the other configurations. The drop is the block's own, with ideal
+supplies at its M9 pins, and the top's drop comes on top of it.
+
+The timing models and SDC files are the derivative's own: its clock tree
+and the logic behind each port differ, so a top must not reuse the ECO
+configuration's. The same rules hold as for the other models: one corner to
+a session, the derate on the block's cell delays and not on its checks, and
+a shift mode that leaves ``scan_en`` free. In a rebuild of the derivative's
+layout in the working folder (final DEF equal to run ``compact_signoff``'s),
+the models came within 0.6 ps of flat timing at every output and read up to
+15.2 ps less slack at inputs, for the cause given under Views. OpenSTA timed
+all 8,456 registers and 17 scan ports under the shift-mode files at SS and
+FF. ``scan_en`` needs 83.4 ps before a clock edge and 170.0 ps after one at
+SS, which leaves 9,746.6 ps of the 10 ns shift period. The package holds
+these reports as the run that built it gave them.

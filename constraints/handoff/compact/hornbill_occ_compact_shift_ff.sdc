@@ -9,8 +9,12 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 set_propagated_clock [get_clocks core_clk]
 
 # mode
-# The tester holds scan_en high for the whole shift.
-set_case_analysis 1 [get_ports scan_en]
+# The tester holds scan_en high for the whole shift, but it gets no case
+# analysis here. Held at 1, it makes OpenSTA drop the clock gates' CLK to
+# GCLK arc that carries the rising edge, so every register behind a gate
+# would be left unclocked. Left free, scan_en is timed as an input like the
+# other scan ports, and the registers are timed at the shift clock with
+# either value of it.
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay -net_delay
