@@ -191,8 +191,10 @@ fail on it as they must. In ``hornbill_occ``::
 
 Not checked: a data pin counts as timed when any path reaches it, so a pin
 with paths from both clocked and unclocked registers counted as timed under
-the old files, and 3,333 is a lower bound. The view-writing sessions of
-``make views`` were not rerun, and neither was the sign-off.
+the old files, and 3,333 is a lower bound. Run ``release_1.2.1`` then
+rebuilt the views of all four configurations from a clean checkout, with
+these checks inside ``make views``, and gave the same counts and settle
+times.
 
 scan_en settle time
 -------------------

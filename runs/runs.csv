@@ -53,3 +53,7 @@ compact_fp_density66,hornbill_occ_compact,2026-12-23,6_2_global_route,15.9 (flow
 compact_route_1,hornbill_occ_compact,2026-12-23,6_final,23.6 (flow),0,13.7 (flow),0,0,-,first route: 0 violations; sign-off slack and electrical passed (+30.8/+13.4 ps); floorplan check failed on 2 read-mux cells legalised below their channels; see compact.rst
 compact_route,hornbill_occ_compact,2026-12-24,6_final,24.0 (flow),0,9.8 (flow),0,0,20217,read muxes returned twice; floorplan check and project checks pass; sign-off slack +35.3 ps and hold +10.9 ps; see compact.rst
 compact_signoff,hornbill_occ_compact,2026-12-24,signoff,35.3,0,10.9,0,0,20217,whole sign-off of compact_route: SIGNOFF PASS (29 passed) after --record wrote its rows; release bars pass (30 passed); die 28549.9 um2; 49207 cells; SLVT 4.58%; 62.53 mW; IR 0.94%/0.90%; see compact.rst
+release_1.2.1,hornbill_occ,2026-12-24,signoff,40.1,0,12.7,0,0,20292,make signoff from a clean checkout of 09c3830 (exit 0): SIGNOFF PASS with the release bars (30 passed); own checks pass; final DEF equal to release 1.2's; see release.rst
+release_1.2.1,hornbill_occ_1250,2026-12-24,signoff,46.7,0,15.0,0,0,20586,make signoff from a clean checkout of 09c3830 (exit 0): SIGNOFF PASS with the release bars (30 passed); own checks pass; final DEF equal to release 1.2's; see release.rst
+release_1.2.1,hornbill_occ_eco1,2026-12-24,signoff,33.8,0,12.7,0,0,20315,make signoff from a clean checkout of 09c3830 (exit 0): SIGNOFF PASS with the release bars (32 passed; six tie faults caught); own checks pass; final DEF equal to release 1.2's; see release.rst
+release_1.2.1,hornbill_occ_1250_eco1,2026-12-24,signoff,23.8,0,12.2,0,0,20611,make signoff from a clean checkout of 09c3830 (exit 0): SIGNOFF PASS with the release bars (32 passed; six tie faults caught); own checks pass; final DEF equal to release 1.2's; see release.rst

@@ -18,33 +18,46 @@ middle channel, and the weight memory sits in the south-east corner. The
 1.25 GHz grade ([picture](doc/layout_routed_1250.png)) has the same
 floorplan.
 
-## Release 1.2
+## Release 1.2.1
 
-Release 1.2 is commit 2b494cc. It adds functional ECO 1 (below) as two
-more sign-off configurations and keeps both released layouts: the final
-DEFs of the 1.125 GHz design and of the 1.25 GHz grade are equal byte for
-byte to releases 1.0 and 1.1. `make signoff` from a clean checkout of that
-commit rebuilt all four configurations to the GDS and the hand-off views,
-ran the four whole sign-offs, the project's own checks on each and the
-release bars on each, all passing (run `release_1.2`, [runs/release_1.2.rst](runs/release_1.2.rst);
-release 1.1's record is [runs/release_1.1.rst](runs/release_1.1.rst)).
-The target itself exited 1: the power split by unit stopped on the ECO's
-top-level cell names. That script was fixed after the release commit
-(b49f2f8) and passed in the same clone, so the ECO rows below are signed
-off on commit 2b494cc with the power split of b49f2f8.
+Release 1.2.1 is commit 09c3830. `make signoff` from a clean checkout of
+that commit, with an empty build folder and an empty `HOME`, rebuilt all
+four configurations to the GDS and the hand-off views, ran each whole
+sign-off once with the release bars, the project's own checks, the power
+split and the SRAM input paths, packed each hand-off, and exited 0 after
+96 minutes on 15 cores (run `release_1.2.1`, [runs/release.rst](runs/release.rst)).
+All four final DEFs are equal byte for byte to release 1.2's, and the
+released two to releases 1.0 and 1.1. Release 1.2's record is
+[runs/release_1.2.rst](runs/release_1.2.rst) and release 1.1's
+[runs/release_1.1.rst](runs/release_1.1.rst).
 
 | Configuration | Status | Hand-off package |
 |---|---|---|
-| `hornbill_occ`, 1.125 GHz | **signed off**: SIGNOFF PASS (30 passed), release bars pass, own checks pass | `build/handoff/hornbill_occ_1.2` |
-| `hornbill_occ_1250`, 1.25 GHz | **signed off**: SIGNOFF PASS (30 passed), release bars pass, own checks pass | `build/1250/handoff/hornbill_occ_1250_1.2` |
-| `hornbill_occ_eco1`, 1.125 GHz with the tie flag | **signed off**: SIGNOFF PASS (31 passed), release bars pass, own checks pass | `build/eco1/handoff/hornbill_occ_eco1_1.2` |
-| `hornbill_occ_1250_eco1`, 1.25 GHz with the tie flag | **signed off**: SIGNOFF PASS (31 passed), release bars pass, own checks pass | `build/1250/eco1/handoff/hornbill_occ_1250_eco1_1.2` |
+| `hornbill_occ`, 1.125 GHz | **signed off**: SIGNOFF PASS with the release bars (30 passed), own checks pass | `build/handoff/hornbill_occ_1.2.1` |
+| `hornbill_occ_1250`, 1.25 GHz | **signed off**: SIGNOFF PASS with the release bars (30 passed), own checks pass | `build/1250/handoff/hornbill_occ_1250_1.2.1` |
+| `hornbill_occ_eco1`, 1.125 GHz with the tie flag | **signed off**: SIGNOFF PASS with the release bars (32 passed, six tie faults caught), own checks pass | `build/eco1/handoff/hornbill_occ_eco1_1.2.1` |
+| `hornbill_occ_1250_eco1`, 1.25 GHz with the tie flag | **signed off**: SIGNOFF PASS with the release bars (32 passed, six tie faults caught), own checks pass | `build/1250/eco1/handoff/hornbill_occ_1250_eco1_1.2.1` |
+| `hornbill_occ_compact`, 1.125 GHz with the tie flag, 19.6% smaller die | **not released**: SIGNOFF PASS and release bars in the working folder (run `compact_signoff`); no clean-checkout run yet | `build/compact/handoff/hornbill_occ_compact_1.2.1` |
 
 Each package holds the GDS, LEF, SS and FF timing models, netlist, SPEF,
-the SDC of each mode and corner, the interface and integration notes and
-the sign-off record, with a checksum list. The integration notes, with
-what differs for the 1.25 GHz grade and what changes with ECO 1, are in
-[doc/integration.rst](doc/integration.rst).
+the SDC of each mode and corner, the interface and integration notes, a
+summary written by the run that built it (`SUMMARY.rst`), that run's
+sign-off report and project checks, the shift-mode timing coverage, the
+`scan_en` settle time and the comparison of the timing models with flat
+timing, with a checksum list. The integration notes, with what differs for
+the 1.25 GHz grade, what changes with ECO 1 and what differs for the
+compact derivative, are in [doc/integration.rst](doc/integration.rst).
+
+What changed since release 1.2 (commit 2b494cc, record
+[runs/release_1.2.rst](runs/release_1.2.rst)): the shift-mode hand-off SDC
+files no longer hold `scan_en` by case analysis, under which OpenSTA passed
+no rising edge through the clock gates and left 3,333 registers untimed in
+a flat top; `make views` compares each timing model, timed in a wrapper as
+a top would, with flat timing at every port; the integration notes give
+the `scan_en` settle time and the top's derate rule for the models; the
+ECO configurations plant six tie mutants at every sign-off; and `make
+signoff` runs one whole sign-off with the release bars per configuration
+(run `handoff_1.2.1`, [runs/handoff_sdc.rst](runs/handoff_sdc.rst)).
 
 ## Functional ECO 1 (release 1.2)
 
@@ -77,6 +90,41 @@ flag; [runs/eco1.rst](runs/eco1.rst)).
 | Static IR drop (estimate) | 1.93% on VSS | 2.29% on VSS |
 | SLVT share of the final netlist | 6.43% | 15.07% |
 | Scan chain lengths | 1049 to 1054 | 1049 to 1055 |
+
+## Compact derivative (toward release 1.3)
+
+`hornbill_occ_compact` is the 1.125 GHz design with the tie flag, laid out
+anew from a full synthesis of the patched RTL at 70% utilization at the
+floorplan: a die of 206.928 x 137.970 um (28,549.9 um2), 19.6% or
+6,981.6 um2 smaller than release 1.0's, within the goal of 28,700 um2. It
+keeps release 1.0's data flow (bank row along the north edge in facing
+pairs, front ends in an 18.4 um middle channel, weight macro in the
+south-east corner under the east bank column) and its pins' edges and
+order, at new positions. The plan is the specification's section on the
+derivative, its review DR-17 to DR-21, and the runs that decided it are in
+[runs/compact.rst](runs/compact.rst): ten floorplans judged at global
+route, and a power grid redrawn so that the east column joins the rest
+through the 2.83 um gap between the macros.
+
+![Routed layout, compact derivative](doc/compact_layout.png)
+
+| Figure (run `compact_signoff`, working folder) | `hornbill_occ_eco1` | `hornbill_occ_compact` |
+|---|---|---|
+| Die | 35,531.5 um2 | 28,549.9 um2 (-19.6%) |
+| Utilization at floorplan | 56.0% | 70.1% |
+| Setup at SS, hold at FF | +33.8 ps, +12.7 ps | +35.3 ps, +10.9 ps |
+| Cells of the final netlist | 50,318 | 49,207 |
+| SLVT share | 6.43% | 4.58% |
+| Power at TT (estimate) | 62.25 mW | 62.53 mW |
+| Static IR drop, VDD / VSS (estimate) | 1.28% / 1.93% | 0.94% / 0.90% |
+| Clock skew at SS | 21.6 ps | 28.0 ps |
+
+In the working folder it gave SIGNOFF PASS (29 passed) and passed the
+release bars and the project's checks; `make VARIANT=compact ...` builds
+it in `build/compact`. It is not yet released: release 1.3 is to be named
+after a `make signoff` from a clean checkout that rebuilds all five
+configurations and exits 0, which has not been run. CI runs its flow
+through detailed placement, its early sign-off and its floorplan check.
 
 ## Targets and results
 
@@ -230,17 +278,20 @@ that must fail, all for the 1.125 GHz design; then, for the 1.25 GHz
 grade, its synthesis, its flow through detailed placement, the equivalence
 proof of its placed netlist and its early sign-off; then, for both ECO 1
 configurations, the function checks on the patched sources (and the
-patched model's tests).
+patched model's tests), which also serve the compact derivative, whose
+flow through detailed placement, early sign-off and floorplan check with
+its failing cases run beside the grade's part.
 
 Every target takes `GRADE=1250` to work on the 1.25 GHz grade in
 `build/1250`; without it a target works on the 1.125 GHz design in
 `build`. `ECO=eco1` works on functional ECO 1 of that grade, in its
-`eco1/` build folder. `make final` continues through the clock tree, routing, the ECO
+`eco1/` build folder. `VARIANT=compact` works on the compact derivative in
+`build/compact`. `make final` continues through the clock tree, routing, the ECO
 stage and the finish to `build/flow/6_final.def` and the merged GDS.
 `make views` builds the hand-off views and checks the hand-off SDC (and,
 for the grade, compares its abstract with release 1.0's). `make signoff`
-rebuilds all four configurations from a clean checkout, one after the
-other (it also checks that both released layouts come out byte for byte
+rebuilds all five configurations from a clean checkout, one after the
+other, the compact derivative last (it also checks that both released layouts come out byte for byte
 as released, against `runs/release_defs.sha256`), and for each runs the
 whole sign-off with the release bars (`signoff run --release`, which runs
 every check and allows nothing open), the project's own checks (scan shift
