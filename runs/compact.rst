@@ -259,8 +259,42 @@ floorplan check's own failure cases (``make VARIANT=compact
 check_floorplan_cases``) fail as they should on a mirrored weight macro,
 two swapped north pins and core ratio bounds that the layout misses.
 
+On main after the merge, the working folder rebuilt the derivative to the
+same final DEF (SHA-256 dffd685c...), and ``make VARIANT=compact
+signoff_config`` (run ``compact_package``, 1,140 s) ran the whole sign-off
+with the release bars, the project's checks, the power split and the SRAM
+paths, and packed ``build/compact/handoff/hornbill_occ_compact_1.2.1`` with
+the contents of the release 1.2.1 packages (25 files, its own
+``SUMMARY.rst``)::
+
+    SIGNOFF PASS hornbill_occ_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+    hornbill_occ_compact: project checks: exit 0
+    POWER BY UNIT PASS
+
+In that run's views the models came within 0.6 ps of flat timing at every
+output and read up to 15.2 ps less slack at inputs, OpenSTA timed all
+8,456 registers and 17 scan ports under the shift-mode files, and
+``scan_en`` needs 83.4 ps before a clock edge and 170.0 ps after one at SS.
+
 What was not run: the equivalence proof of the placed netlist by the
 project's own target (``make VARIANT=compact equiv_placed``), since
-sign-off's ``equiv`` and ``rtl`` passed on the final netlist, CI's part for
-the derivative, the hand-off package, and ``make signoff`` from a clean
-checkout.
+sign-off's ``equiv`` and ``rtl`` passed on the final netlist, and ``make
+signoff`` from a clean checkout, which release 1.3 needs.
+
+CI
+--
+
+CI's part for the derivative (its flow through detailed placement, the
+early sign-off and the floorplan check with its three failing cases) runs
+beside the grade's part and the ECO's function checks, which serve the
+derivative too since both read the same patched RTL and bench. ``.ci/run``
+in a clean clone of commit 4dc52d8 (run ``ci_compact``) exited 0 in 863 s,
+against 827 s for the last CI run without the derivative. Its early
+sign-off gave ``SIGNOFF PARTIAL hornbill_occ_compact (not signed off): 5
+passed``, and the floorplan check::
+
+    utilization at floorplan: 70.5% (target 70 +- 2)
+    floorplan check: PASS
+    weight_macro_mirrored: rejected as expected
+    pin_order_swapped: rejected as expected
+    core_ratio_narrow: rejected as expected

@@ -57,3 +57,5 @@ release_1.2.1,hornbill_occ,2026-12-24,signoff,40.1,0,12.7,0,0,20292,make signoff
 release_1.2.1,hornbill_occ_1250,2026-12-24,signoff,46.7,0,15.0,0,0,20586,make signoff from a clean checkout of 09c3830 (exit 0): SIGNOFF PASS with the release bars (30 passed); own checks pass; final DEF equal to release 1.2's; see release.rst
 release_1.2.1,hornbill_occ_eco1,2026-12-24,signoff,33.8,0,12.7,0,0,20315,make signoff from a clean checkout of 09c3830 (exit 0): SIGNOFF PASS with the release bars (32 passed; six tie faults caught); own checks pass; final DEF equal to release 1.2's; see release.rst
 release_1.2.1,hornbill_occ_1250_eco1,2026-12-24,signoff,23.8,0,12.2,0,0,20611,make signoff from a clean checkout of 09c3830 (exit 0): SIGNOFF PASS with the release bars (32 passed; six tie faults caught); own checks pass; final DEF equal to release 1.2's; see release.rst
+ci_compact,hornbill_occ_compact,2026-12-24,5_detail_place,-,-,-,-,-,-,".ci/run in a clean clone of 4dc52d8: exit 0 in 863 s with the derivative's flow, early sign-off and floorplan check; see compact.rst"
+compact_package,hornbill_occ_compact,2026-12-24,signoff,35.3,0,10.9,0,0,20217,"working folder on merged main: same final DEF; SIGNOFF PASS with the release bars (30 passed); project checks pass; package built; see compact.rst"

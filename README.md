@@ -37,7 +37,7 @@ released two to releases 1.0 and 1.1. Release 1.2's record is
 | `hornbill_occ_1250`, 1.25 GHz | **signed off**: SIGNOFF PASS with the release bars (30 passed), own checks pass | `build/1250/handoff/hornbill_occ_1250_1.2.1` |
 | `hornbill_occ_eco1`, 1.125 GHz with the tie flag | **signed off**: SIGNOFF PASS with the release bars (32 passed, six tie faults caught), own checks pass | `build/eco1/handoff/hornbill_occ_eco1_1.2.1` |
 | `hornbill_occ_1250_eco1`, 1.25 GHz with the tie flag | **signed off**: SIGNOFF PASS with the release bars (32 passed, six tie faults caught), own checks pass | `build/1250/eco1/handoff/hornbill_occ_1250_eco1_1.2.1` |
-| `hornbill_occ_compact`, 1.125 GHz with the tie flag, 19.6% smaller die | **not released**: SIGNOFF PASS and release bars in the working folder (run `compact_signoff`); no clean-checkout run yet | `build/compact/handoff/hornbill_occ_compact_1.2.1` |
+| `hornbill_occ_compact`, 1.125 GHz with the tie flag, 19.6% smaller die | **not released**: SIGNOFF PASS with the release bars (30 passed) and own checks pass in the working folder (runs `compact_signoff`, `compact_package`); no clean-checkout run yet | `build/compact/handoff/hornbill_occ_compact_1.2.1` |
 
 Each package holds the GDS, LEF, SS and FF timing models, netlist, SPEF,
 the SDC of each mode and corner, the interface and integration notes, a
