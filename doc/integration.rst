@@ -14,8 +14,8 @@ Views
 
 ``make views`` builds the hand-off views from the routed layout into
 ``build/views``, and ``make signoff`` packs them with the constraints and
-the reports of its own run into ``build/handoff/hornbill_occ_1.2.1``
-(release 1.2.1, whose layout is release 1.0's), with a ``SHA256SUMS`` list
+the reports of its own run into ``build/handoff/hornbill_occ_1.3``
+(release 1.3, whose layout is release 1.0's), with a ``SHA256SUMS`` list
 and the commit they were built from. ``SUMMARY.rst`` in each package is
 written by the run that built it: the commit, the verdict lines, and the
 main figures of its sign-off report. Beside the sign-off report, the
@@ -277,7 +277,7 @@ Speed grade at 1.25 GHz
 
 The grade ``hornbill_occ_1250`` is the same RTL closed at 800 ps. ``make
 GRADE=1250 views`` builds its views into ``build/1250/views``, and ``make
-signoff`` packs them into ``build/1250/handoff/hornbill_occ_1250_1.2.1``.
+signoff`` packs them into ``build/1250/handoff/hornbill_occ_1250_1.3``.
 Its committed copies are in ``tools/views/1250`` and
 ``constraints/handoff/1250`` (``hornbill_occ_1250_MODE_CORNER.sdc``). The
 figures here come from run ``grade_signoff`` (the grade's run record),
@@ -352,9 +352,9 @@ Configuration               Clock      Start layout                  ``make`` op
 
 ``make ECO=eco1 views`` builds the views into ``build/eco1/views``, and
 ``make signoff`` packs the hand-off package
-``build/eco1/handoff/hornbill_occ_eco1_1.2.1``. For the grade the views are in
+``build/eco1/handoff/hornbill_occ_eco1_1.3``. For the grade the views are in
 ``build/1250/eco1/views`` and the package is
-``build/1250/eco1/handoff/hornbill_occ_1250_eco1_1.2.1``. The committed
+``build/1250/eco1/handoff/hornbill_occ_1250_eco1_1.3``. The committed
 copies are in ``tools/views/eco1`` and ``tools/views/1250/eco1``, and the
 SDC files in ``constraints/handoff/eco1`` and
 ``constraints/handoff/1250/eco1`` (``hornbill_occ_eco1_MODE_CORNER.sdc`` and
@@ -389,7 +389,7 @@ has the function, ports, port budgets, clock, modes, supplies and macro
 name of ``hornbill_occ_eco1``, so a top can take either, but it does not fit
 the slot of the other configurations. ``make VARIANT=compact views`` builds
 its views into ``build/compact/views`` and ``make signoff`` packs them into
-``build/compact/handoff/hornbill_occ_compact_1.2.1`` with the same contents
+``build/compact/handoff/hornbill_occ_compact_1.3`` with the same contents
 as the other packages. The committed copies are in ``tools/views/compact``
 and ``constraints/handoff/compact`` (``hornbill_occ_compact_MODE_CORNER.sdc``).
 The figures below come from run ``compact_signoff`` (the derivative's run
