@@ -378,7 +378,8 @@ scan_check:
 # two released layouts must come out as released, byte for byte (their
 # final DEFs' checksums in runs/release_defs.sha256), since each ECO
 # starts from one of them, and so must the ECO layouts of release 1.2
-# (runs/release_eco_defs.sha256). For each, signoff_config rebuilds
+# (runs/release_eco_defs.sha256), and the compact derivative's layout of
+# release 1.3 (runs/release_compact_defs.sha256). For each, signoff_config rebuilds
 # what changed up to the GDS and the views, runs the whole sign-off, the
 # project's own checks, the power split and the release bars, and packs
 # the hand-off. Every part runs even when an earlier one fails, and the
@@ -395,6 +396,7 @@ signoff:
 	$(MAKE) -f $(ROOT)/Makefile GRADE=1250 ECO=eco1 signoff_config || status=1; \
 	(cd $(ROOT) && sha256sum -c runs/release_eco_defs.sha256) || status=1; \
 	$(MAKE) -f $(ROOT)/Makefile VARIANT=compact signoff_config || status=1; \
+	(cd $(ROOT) && sha256sum -c runs/release_compact_defs.sha256) || status=1; \
 	echo "all five configurations: exit $$status"; exit $$status
 
 signoff_config: final views
