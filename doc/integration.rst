@@ -393,7 +393,8 @@ its views into ``build/compact/views`` and ``make signoff`` packs them into
 as the other packages. The committed copies are in ``tools/views/compact``
 and ``constraints/handoff/compact`` (``hornbill_occ_compact_MODE_CORNER.sdc``).
 The figures below come from run ``compact_signoff`` (the derivative's run
-record) unless another is named.
+record), whose final DEF the release run ``release_1.3`` rebuilt unchanged
+from a clean checkout, unless another is named.
 
 What differs for the NPU top:
 

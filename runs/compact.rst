@@ -278,8 +278,15 @@ output and read up to 15.2 ps less slack at inputs, OpenSTA timed all
 
 What was not run: the equivalence proof of the placed netlist by the
 project's own target (``make VARIANT=compact equiv_placed``), since
-sign-off's ``equiv`` and ``rtl`` passed on the final netlist, and ``make
-signoff`` from a clean checkout, which release 1.3 needs.
+sign-off's ``equiv`` and ``rtl`` passed on the final netlist.
+
+Release 1.3 (run ``release_1.3``, the release record) ran ``make signoff``
+from a clean checkout of commit dc93d99: it rebuilt the derivative to the
+same final DEF (SHA-256 dffd685c..., now in
+``runs/release_compact_defs.sha256``), gave ``SIGNOFF PASS
+hornbill_occ_compact: 30 passed`` with the release bars, passed the
+project's checks and packed ``build/compact/handoff/hornbill_occ_compact_1.3``
+(25 files).
 
 CI
 --

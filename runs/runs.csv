@@ -18,8 +18,8 @@ grade_signoff_1,hornbill_occ_1250,2026-12-23,signoff,38.3,0,4.8,0,0,-,pins from 
 grade_signoff_2,hornbill_occ_1250,2026-12-23,signoff,38.7,0,10.8,0,0,-,SLVT hold buffers at the SRAM pins; ECO floor 8 ps; whole sign-off PASS; see grade_1250.rst
 grade_route_margin,hornbill_occ_1250,2026-12-23,6_final,34.7 (flow),0,14.5 (flow),0,0,-,hold repaired to 15 ps on global routes: 7.0 ps routed before the ECO; dropped; see grade_1250.rst
 grade_signoff,hornbill_occ_1250,2026-12-23,signoff,46.7,0,15.0,0,0,20586,SLVT hold buffers over the SRAM input cones; ECO floor 10 ps; whole sign-off PASS (29 passed); 54135 cells; SLVT 14.91%; see grade_1250.rst
-release_1.1,hornbill_occ,2026-12-23,signoff,40.1,0,12.7,0,0,20292,make signoff from a clean checkout of 40d727b: SIGNOFF PASS (30 passed); release bars pass; own checks pass; final DEF equal to release 1.0's; see release_1.2.rst
-release_1.1,hornbill_occ_1250,2026-12-23,signoff,46.7,0,15.0,0,0,20586,make signoff from a clean checkout of 40d727b: SIGNOFF PASS (30 passed); release bars pass; own checks pass; final DEF equal to grade_signoff's; see release_1.2.rst
+release_1.1,hornbill_occ,2026-12-23,signoff,40.1,0,12.7,0,0,20292,make signoff from a clean checkout of 40d727b: SIGNOFF PASS (30 passed); release bars pass; own checks pass; final DEF equal to release 1.0's; see release_1.1.rst
+release_1.1,hornbill_occ_1250,2026-12-23,signoff,46.7,0,15.0,0,0,20586,make signoff from a clean checkout of 40d727b: SIGNOFF PASS (30 passed); release bars pass; own checks pass; final DEF equal to grade_signoff's; see release_1.1.rst
 eco1_trial_xnor,hornbill_occ_eco1,2026-12-23,6_3_eco,-99.9 (flow),-1023.0 (flow),13.0 (flow),0,0,-,the plan's 32-bit equality per node: 868 logic cells and 7 flops; 1536 start nets tapped; existing argmax paths lost up to 109 ps; a held-start repair reached -71.1 ps and padded 608 hold buffers; dropped; see eco1.rst
 eco1_trial,hornbill_occ_eco1,2026-12-23,6_final,20.8 (flow),0,13.0 (flow),0,0,-,equality from each compare's propagate tree: 200 logic cells and 7 flops; -33.9 ps before the repair of new cells; sign-off frozen showed fill is not counted in cells_added (207); see eco1.rst
 eco1_1250_trial,hornbill_occ_1250_eco1,2026-12-23,6_final,15.2 (flow),0,12.7 (flow),0,0,-,230 logic cells and 7 flops; -14.4 ps before the repair of new cells; see eco1.rst
@@ -35,10 +35,10 @@ handoff_1.2.1,hornbill_occ_eco1,2026-12-24,views,33.8,0,12.7,0,0,20315,"rebuilt 
 handoff_1.2.1,hornbill_occ_1250_eco1,2026-12-24,views,23.8,0,12.2,0,0,20611,"rebuilt layout, final DEF equal to release 1.2's; shift coverage 0 untimed (3,333 and scan_in[4] before); scan_en settle 309.6 ps at SS; models within +0.6/-17.8 ps of flat; see handoff_sdc.rst"
 faults_1.2.1,hornbill_occ_eco1,2026-12-24,signoff --only faults,-,-,-,-,-,-,six tie mutants planted as [[fault]] entries; each fails bench run test=argmax; see eco1.rst
 faults_1.2.1,hornbill_occ_1250_eco1,2026-12-24,signoff --only faults,-,-,-,-,-,-,six tie mutants planted as [[fault]] entries; each fails bench run test=argmax; see eco1.rst
-release_1.2,hornbill_occ,2026-12-23,signoff,40.1,0,12.7,0,0,20292,make signoff from a clean checkout of 2b494cc: SIGNOFF PASS (30 passed); release bars pass; own checks pass; final DEF equal to release 1.0's; see release.rst
-release_1.2,hornbill_occ_1250,2026-12-23,signoff,46.7,0,15.0,0,0,20586,make signoff from a clean checkout of 2b494cc: SIGNOFF PASS (30 passed); release bars pass; own checks pass; final DEF equal to release 1.1's; see release.rst
-release_1.2,hornbill_occ_eco1,2026-12-23,signoff,33.8,0,12.7,0,0,20315,make signoff from a clean checkout of 2b494cc: SIGNOFF PASS (31 passed); release bars pass; own checks pass; final DEF equal to eco1_signoff's; power split rerun after b49f2f8; see release.rst
-release_1.2,hornbill_occ_1250_eco1,2026-12-23,signoff,23.8,0,12.2,0,0,20611,make signoff from a clean checkout of 2b494cc: SIGNOFF PASS (31 passed); release bars pass; own checks pass; final DEF equal to eco1_1250_signoff's; power split rerun after b49f2f8; see release.rst
+release_1.2,hornbill_occ,2026-12-23,signoff,40.1,0,12.7,0,0,20292,make signoff from a clean checkout of 2b494cc: SIGNOFF PASS (30 passed); release bars pass; own checks pass; final DEF equal to release 1.0's; see release_1.2.rst
+release_1.2,hornbill_occ_1250,2026-12-23,signoff,46.7,0,15.0,0,0,20586,make signoff from a clean checkout of 2b494cc: SIGNOFF PASS (30 passed); release bars pass; own checks pass; final DEF equal to release 1.1's; see release_1.2.rst
+release_1.2,hornbill_occ_eco1,2026-12-23,signoff,33.8,0,12.7,0,0,20315,make signoff from a clean checkout of 2b494cc: SIGNOFF PASS (31 passed); release bars pass; own checks pass; final DEF equal to eco1_signoff's; power split rerun after b49f2f8; see release_1.2.rst
+release_1.2,hornbill_occ_1250_eco1,2026-12-23,signoff,23.8,0,12.2,0,0,20611,make signoff from a clean checkout of 2b494cc: SIGNOFF PASS (31 passed); release bars pass; own checks pass; final DEF equal to eco1_1250_signoff's; power split rerun after b49f2f8; see release_1.2.rst
 compact_grid_island,hornbill_occ_compact,2026-12-23,2_power_grid (failed),-,-,-,-,-,-,70% floorplan with release 1.0's grid at an 8.1 um pitch: the east bank column and weight macro cut off from VSS (PSM-0069); no rows in the 2.83 um gap between the macros; see compact.rst
 compact_grid_link,hornbill_occ_compact,2026-12-23,2_power_grid,-,-,-,-,-,-,M9 straps in VDD/VSS pairs with one pair over both the weight macro and the bank above it: joined only through the macros' M4 bars (PSM-9097); kept for the trials below and replaced; see compact.rst
 compact_fp_free,hornbill_occ_compact,2026-12-23,6_2_global_route,14.8 (flow),0,13.5 (flow),8,-,20203,free placement at density 0.68 on the paired grid; 8 single-track edges over; map 97.1% at most; see compact.rst
@@ -53,9 +53,14 @@ compact_fp_density66,hornbill_occ_compact,2026-12-23,6_2_global_route,15.9 (flow
 compact_route_1,hornbill_occ_compact,2026-12-23,6_final,23.6 (flow),0,13.7 (flow),0,0,-,first route: 0 violations; sign-off slack and electrical passed (+30.8/+13.4 ps); floorplan check failed on 2 read-mux cells legalised below their channels; see compact.rst
 compact_route,hornbill_occ_compact,2026-12-24,6_final,24.0 (flow),0,9.8 (flow),0,0,20217,read muxes returned twice; floorplan check and project checks pass; sign-off slack +35.3 ps and hold +10.9 ps; see compact.rst
 compact_signoff,hornbill_occ_compact,2026-12-24,signoff,35.3,0,10.9,0,0,20217,whole sign-off of compact_route: SIGNOFF PASS (29 passed) after --record wrote its rows; release bars pass (30 passed); die 28549.9 um2; 49207 cells; SLVT 4.58%; 62.53 mW; IR 0.94%/0.90%; see compact.rst
-release_1.2.1,hornbill_occ,2026-12-24,signoff,40.1,0,12.7,0,0,20292,make signoff from a clean checkout of 09c3830 (exit 0): SIGNOFF PASS with the release bars (30 passed); own checks pass; final DEF equal to release 1.2's; see release.rst
-release_1.2.1,hornbill_occ_1250,2026-12-24,signoff,46.7,0,15.0,0,0,20586,make signoff from a clean checkout of 09c3830 (exit 0): SIGNOFF PASS with the release bars (30 passed); own checks pass; final DEF equal to release 1.2's; see release.rst
-release_1.2.1,hornbill_occ_eco1,2026-12-24,signoff,33.8,0,12.7,0,0,20315,make signoff from a clean checkout of 09c3830 (exit 0): SIGNOFF PASS with the release bars (32 passed; six tie faults caught); own checks pass; final DEF equal to release 1.2's; see release.rst
-release_1.2.1,hornbill_occ_1250_eco1,2026-12-24,signoff,23.8,0,12.2,0,0,20611,make signoff from a clean checkout of 09c3830 (exit 0): SIGNOFF PASS with the release bars (32 passed; six tie faults caught); own checks pass; final DEF equal to release 1.2's; see release.rst
+release_1.2.1,hornbill_occ,2026-12-24,signoff,40.1,0,12.7,0,0,20292,make signoff from a clean checkout of 09c3830 (exit 0): SIGNOFF PASS with the release bars (30 passed); own checks pass; final DEF equal to release 1.2's; see release_1.2.1.rst
+release_1.2.1,hornbill_occ_1250,2026-12-24,signoff,46.7,0,15.0,0,0,20586,make signoff from a clean checkout of 09c3830 (exit 0): SIGNOFF PASS with the release bars (30 passed); own checks pass; final DEF equal to release 1.2's; see release_1.2.1.rst
+release_1.2.1,hornbill_occ_eco1,2026-12-24,signoff,33.8,0,12.7,0,0,20315,make signoff from a clean checkout of 09c3830 (exit 0): SIGNOFF PASS with the release bars (32 passed; six tie faults caught); own checks pass; final DEF equal to release 1.2's; see release_1.2.1.rst
+release_1.2.1,hornbill_occ_1250_eco1,2026-12-24,signoff,23.8,0,12.2,0,0,20611,make signoff from a clean checkout of 09c3830 (exit 0): SIGNOFF PASS with the release bars (32 passed; six tie faults caught); own checks pass; final DEF equal to release 1.2's; see release_1.2.1.rst
 ci_compact,hornbill_occ_compact,2026-12-24,5_detail_place,-,-,-,-,-,-,".ci/run in a clean clone of 4dc52d8: exit 0 in 863 s with the derivative's flow, early sign-off and floorplan check; see compact.rst"
 compact_package,hornbill_occ_compact,2026-12-24,signoff,35.3,0,10.9,0,0,20217,"working folder on merged main: same final DEF; SIGNOFF PASS with the release bars (30 passed); project checks pass; package built; see compact.rst"
+release_1.3,hornbill_occ,2026-12-24,signoff,40.1,0,12.7,0,0,20292,make signoff from a clean checkout of dc93d99 (exit 0 in 8214 s): SIGNOFF PASS with the release bars (30 passed); own checks pass; final DEF equal to release 1.2.1's; see release.rst
+release_1.3,hornbill_occ_1250,2026-12-24,signoff,46.7,0,15.0,0,0,20586,make signoff from a clean checkout of dc93d99 (exit 0 in 8214 s): SIGNOFF PASS with the release bars (30 passed); own checks pass; final DEF equal to release 1.2.1's; see release.rst
+release_1.3,hornbill_occ_eco1,2026-12-24,signoff,33.8,0,12.7,0,0,20315,make signoff from a clean checkout of dc93d99 (exit 0 in 8214 s): SIGNOFF PASS with the release bars (32 passed; six tie faults caught); own checks pass; final DEF equal to release 1.2.1's; see release.rst
+release_1.3,hornbill_occ_1250_eco1,2026-12-24,signoff,23.8,0,12.2,0,0,20611,make signoff from a clean checkout of dc93d99 (exit 0 in 8214 s): SIGNOFF PASS with the release bars (32 passed; six tie faults caught); own checks pass; final DEF equal to release 1.2.1's; see release.rst
+release_1.3,hornbill_occ_compact,2026-12-24,signoff,35.3,0,10.9,0,0,20217,make signoff from a clean checkout of dc93d99 (exit 0 in 8214 s): SIGNOFF PASS with the release bars (30 passed); own checks pass; final DEF equal to compact_signoff's; see release.rst

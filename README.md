@@ -18,26 +18,28 @@ middle channel, and the weight memory sits in the south-east corner. The
 1.25 GHz grade ([picture](doc/layout_routed_1250.png)) has the same
 floorplan.
 
-## Release 1.2.1
+## Release 1.3
 
-Release 1.2.1 is commit 09c3830. `make signoff` from a clean checkout of
-that commit, with an empty build folder and an empty `HOME`, rebuilt all
-four configurations to the GDS and the hand-off views, ran each whole
-sign-off once with the release bars, the project's own checks, the power
-split and the SRAM input paths, packed each hand-off, and exited 0 after
-96 minutes on 15 cores (run `release_1.2.1`, [runs/release.rst](runs/release.rst)).
-All four final DEFs are equal byte for byte to release 1.2's, and the
-released two to releases 1.0 and 1.1. Release 1.2's record is
-[runs/release_1.2.rst](runs/release_1.2.rst) and release 1.1's
-[runs/release_1.1.rst](runs/release_1.1.rst).
+Release 1.3 is commit dc93d99. It adds the compact derivative
+`hornbill_occ_compact` beside release 1.2.1's four configurations. `make
+signoff` from a clean checkout of that commit, with an empty build folder
+and an empty `HOME`, rebuilt all five configurations to the GDS and the
+hand-off views, ran each whole sign-off once with the release bars, the
+project's own checks, the power split and the SRAM input paths, packed each
+hand-off, and exited 0 after 137 minutes on 15 cores (run `release_1.3`,
+[runs/release.rst](runs/release.rst)). The four released final DEFs are
+equal byte for byte to release 1.2.1's, and the derivative's to the one its
+working-folder runs signed off. Earlier records:
+[release 1.2.1](runs/release_1.2.1.rst), [release 1.2](runs/release_1.2.rst),
+[release 1.1](runs/release_1.1.rst), [release 1.0](runs/release_1.0.rst).
 
 | Configuration | Status | Hand-off package |
 |---|---|---|
-| `hornbill_occ`, 1.125 GHz | **signed off**: SIGNOFF PASS with the release bars (30 passed), own checks pass | `build/handoff/hornbill_occ_1.2.1` |
-| `hornbill_occ_1250`, 1.25 GHz | **signed off**: SIGNOFF PASS with the release bars (30 passed), own checks pass | `build/1250/handoff/hornbill_occ_1250_1.2.1` |
-| `hornbill_occ_eco1`, 1.125 GHz with the tie flag | **signed off**: SIGNOFF PASS with the release bars (32 passed, six tie faults caught), own checks pass | `build/eco1/handoff/hornbill_occ_eco1_1.2.1` |
-| `hornbill_occ_1250_eco1`, 1.25 GHz with the tie flag | **signed off**: SIGNOFF PASS with the release bars (32 passed, six tie faults caught), own checks pass | `build/1250/eco1/handoff/hornbill_occ_1250_eco1_1.2.1` |
-| `hornbill_occ_compact`, 1.125 GHz with the tie flag, 19.6% smaller die | **not released**: SIGNOFF PASS with the release bars (30 passed) and own checks pass in the working folder (runs `compact_signoff`, `compact_package`); no clean-checkout run yet | `build/compact/handoff/hornbill_occ_compact_1.2.1` |
+| `hornbill_occ`, 1.125 GHz | **signed off**: SIGNOFF PASS with the release bars (30 passed), own checks pass | `build/handoff/hornbill_occ_1.3` |
+| `hornbill_occ_1250`, 1.25 GHz | **signed off**: SIGNOFF PASS with the release bars (30 passed), own checks pass | `build/1250/handoff/hornbill_occ_1250_1.3` |
+| `hornbill_occ_eco1`, 1.125 GHz with the tie flag | **signed off**: SIGNOFF PASS with the release bars (32 passed, six tie faults caught), own checks pass | `build/eco1/handoff/hornbill_occ_eco1_1.3` |
+| `hornbill_occ_1250_eco1`, 1.25 GHz with the tie flag | **signed off**: SIGNOFF PASS with the release bars (32 passed, six tie faults caught), own checks pass | `build/1250/eco1/handoff/hornbill_occ_1250_eco1_1.3` |
+| `hornbill_occ_compact`, 1.125 GHz with the tie flag, die 28,549.9 um2, 6,981.6 um2 (19.6%) less than release 1.0's | **signed off**: SIGNOFF PASS with the release bars (30 passed), own checks pass; setup +35.3 ps, hold +10.9 ps | `build/compact/handoff/hornbill_occ_compact_1.3` |
 
 Each package holds the GDS, LEF, SS and FF timing models, netlist, SPEF,
 the SDC of each mode and corner, the interface and integration notes, a
@@ -48,8 +50,7 @@ timing, with a checksum list. The integration notes, with what differs for
 the 1.25 GHz grade, what changes with ECO 1 and what differs for the
 compact derivative, are in [doc/integration.rst](doc/integration.rst).
 
-What changed since release 1.2 (commit 2b494cc, record
-[runs/release_1.2.rst](runs/release_1.2.rst)): the shift-mode hand-off SDC
+Release 1.2.1 (commit 09c3830) changed, since release 1.2: the shift-mode hand-off SDC
 files no longer hold `scan_en` by case analysis, under which OpenSTA passed
 no rising edge through the clock gates and left 3,333 registers untimed in
 a flat top; `make views` compares each timing model, timed in a wrapper as
@@ -91,7 +92,7 @@ flag; [runs/eco1.rst](runs/eco1.rst)).
 | SLVT share of the final netlist | 6.43% | 15.07% |
 | Scan chain lengths | 1049 to 1054 | 1049 to 1055 |
 
-## Compact derivative (toward release 1.3)
+## Compact derivative (release 1.3)
 
 `hornbill_occ_compact` is the 1.125 GHz design with the tie flag, laid out
 anew from a full synthesis of the patched RTL at 70% utilization at the
@@ -108,7 +109,7 @@ through the 2.83 um gap between the macros.
 
 ![Routed layout, compact derivative](doc/compact_layout.png)
 
-| Figure (run `compact_signoff`, working folder) | `hornbill_occ_eco1` | `hornbill_occ_compact` |
+| Figure (runs `compact_signoff` and `release_1.3`, same final DEF) | `hornbill_occ_eco1` | `hornbill_occ_compact` |
 |---|---|---|
 | Die | 35,531.5 um2 | 28,549.9 um2 (-19.6%) |
 | Utilization at floorplan | 56.0% | 70.1% |
@@ -119,12 +120,19 @@ through the 2.83 um gap between the macros.
 | Static IR drop, VDD / VSS (estimate) | 1.28% / 1.93% | 0.94% / 0.90% |
 | Clock skew at SS | 21.6 ps | 28.0 ps |
 
-In the working folder it gave SIGNOFF PASS (29 passed) and passed the
-release bars and the project's checks; `make VARIANT=compact ...` builds
-it in `build/compact`. It is not yet released: release 1.3 is to be named
-after a `make signoff` from a clean checkout that rebuilds all five
-configurations and exits 0, which has not been run. CI runs its flow
-through detailed placement, its early sign-off and its floorplan check.
+Run `release_1.3`, from a clean checkout, rebuilt it to the same final DEF
+as the working folder and gave SIGNOFF PASS with the release bars (30
+passed) and passing project checks (scan shift through every chain, the
+four-state reset check on the RTL and the final netlist, SLVT share, and
+the floorplan check holding its utilization, core ratio, pin edges and
+order, macro orientations, chains and layers). `make VARIANT=compact ...`
+builds it in `build/compact`. CI runs its flow through detailed placement,
+its early sign-off and its floorplan check. Open for it, as for the other
+configurations: power and drop are estimates on the SRAMs' typical-only
+views, and no top has read its views; its timing models read up to 15.2 ps
+less slack than flat timing at inputs (within the correlation check's
+bound). The project's own equivalence target on its placed netlist was not
+run (sign-off's `equiv` and `rtl` checks pass on the final netlist).
 
 ## Targets and results
 
@@ -291,16 +299,17 @@ stage and the finish to `build/flow/6_final.def` and the merged GDS.
 `make views` builds the hand-off views and checks the hand-off SDC (and,
 for the grade, compares its abstract with release 1.0's). `make signoff`
 rebuilds all five configurations from a clean checkout, one after the
-other, the compact derivative last (it also checks that both released layouts come out byte for byte
-as released, against `runs/release_defs.sha256`), and for each runs the
+other, the compact derivative last, checks that each layout comes out byte
+for byte as released (`runs/release_defs.sha256`,
+`runs/release_eco_defs.sha256`, `runs/release_compact_defs.sha256`), and for
+each configuration runs the
 whole sign-off with the release bars (`signoff run --release`, which runs
 every check and allows nothing open), the project's own checks (scan shift
 through every chain, the four-state reset check on the RTL and on the final
 netlist, the SLVT share, the floorplan check, the views' and hand-off
 constraints' failure cases, clock skew and insertion delay), the power by
 unit and the SRAM input paths, and packs the hand-off with a summary of
-that run. It also checks the ECO layouts against release 1.2's
-(`runs/release_eco_defs.sha256`). `make glitch` runs the timed netlist
+that run. `make glitch` runs the timed netlist
 simulation of the power record (1.125 GHz only). Each stage keeps a
 database in the build folder and reruns only when the content of its
 inputs changes.
