@@ -305,3 +305,17 @@ passed``, and the floorplan check::
     weight_macro_mirrored: rejected as expected
     pin_order_swapped: rejected as expected
     core_ratio_narrow: rejected as expected
+
+On release 1.3's commit dc93d99 the same CI, in a clean clone on an
+otherwise idle machine, took 1,146 s (run ``ci_1.3_serial``, exit 0): each
+step ran 20 to 90% slower than in run ``ci_compact`` (global placement of
+the 1.125 GHz design 11.8 s against 7.0 s), and the function checks of the
+two ECO configurations ran one after the other behind the grade's part,
+about 12 minutes in one line, while the derivative's part ended after 3.5.
+CI now runs the 1.125 GHz design's function checks beside its flow, and
+the grade's part, both ECO configurations' function checks and the
+derivative's part side by side; the checks themselves are unchanged. In a
+clean clone of commit e7302b6 (run ``ci_1.3``) it exited 0 in 477 s. With
+``MAKE`` standing for a command that fails for the derivative's part, and
+in a second trial for the 1.125 GHz function checks, ``make ci`` printed
+``compact: failed`` and ``function: failed`` and exited non-zero.

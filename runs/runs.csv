@@ -64,3 +64,5 @@ release_1.3,hornbill_occ_1250,2026-12-24,signoff,46.7,0,15.0,0,0,20586,make sign
 release_1.3,hornbill_occ_eco1,2026-12-24,signoff,33.8,0,12.7,0,0,20315,make signoff from a clean checkout of dc93d99 (exit 0 in 8214 s): SIGNOFF PASS with the release bars (32 passed; six tie faults caught); own checks pass; final DEF equal to release 1.2.1's; see release.rst
 release_1.3,hornbill_occ_1250_eco1,2026-12-24,signoff,23.8,0,12.2,0,0,20611,make signoff from a clean checkout of dc93d99 (exit 0 in 8214 s): SIGNOFF PASS with the release bars (32 passed; six tie faults caught); own checks pass; final DEF equal to release 1.2.1's; see release.rst
 release_1.3,hornbill_occ_compact,2026-12-24,signoff,35.3,0,10.9,0,0,20217,make signoff from a clean checkout of dc93d99 (exit 0 in 8214 s): SIGNOFF PASS with the release bars (30 passed); own checks pass; final DEF equal to compact_signoff's; see release.rst
+ci_1.3_serial,hornbill_occ_compact,2026-12-24,5_detail_place,-,-,-,-,-,-,".ci/run in a clean clone of dc93d99: exit 0 in 1146 s, the ECO function checks one after the other behind the grade's part; see compact.rst"
+ci_1.3,hornbill_occ_compact,2026-12-24,5_detail_place,-,-,-,-,-,-,".ci/run in a clean clone of e7302b6: exit 0 in 477 s with the parts side by side; see compact.rst"

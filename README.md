@@ -277,18 +277,20 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the reference model's tests, the sign-off command's function checks
-(lock, design, bench, coverage and mutants), synthesis, the layout flow
-through detailed placement, an equivalence proof of the placed netlist
-against the RTL, the early sign-off of the placed design (constraints and
-taps in both modes and every corner), and the floorplan check with a case
-that must fail, all for the 1.125 GHz design; then, for the 1.25 GHz
-grade, its synthesis, its flow through detailed placement, the equivalence
-proof of its placed netlist and its early sign-off; then, for both ECO 1
-configurations, the function checks on the patched sources (and the
-patched model's tests), which also serve the compact derivative, whose
-flow through detailed placement, early sign-off and floorplan check with
-its failing cases run beside the grade's part.
+It runs the reference model's tests; then, for the 1.125 GHz design, the
+sign-off command's function checks (lock, design, bench, coverage and
+mutants) beside synthesis, the layout flow through detailed placement, an
+equivalence proof of the placed netlist against the RTL, the early
+sign-off of the placed design (constraints and taps in both modes and every
+corner) and the floorplan check with a case that must fail; then four
+parts side by side: the 1.25 GHz grade's synthesis, flow through detailed
+placement, equivalence proof of its placed netlist and early sign-off; the
+function checks on the patched sources for each ECO 1 configuration (and
+the patched model's tests), which also serve the compact derivative; and
+the compact derivative's flow through detailed placement, early sign-off
+and floorplan check with its failing cases. Each part's output is shown
+when it ends; CI fails if any part failed. In a clean clone of commit
+e7302b6 it took 477 s (run `ci_1.3`).
 
 Every target takes `GRADE=1250` to work on the 1.25 GHz grade in
 `build/1250`; without it a target works on the 1.125 GHz design in
