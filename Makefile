@@ -101,8 +101,8 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # the equivalence of its placed netlist and its early sign-off), the
 # function checks on the patched sources for each ECO configuration (and the
 # patched model's tests), and the compact derivative's (its flow through
-# detailed placement, its early sign-off and its floorplan check with the
-# failing cases). The derivative reads the same patched RTL and bench as the
+# detailed placement, the equivalence of its placed netlist, its early
+# sign-off and its floorplan check with the failing cases). The derivative reads the same patched RTL and bench as the
 # ECO configurations, whose function checks therefore serve it too. Each
 # part's output is kept in its own log and shown when it ends; every part
 # runs even when another fails, and CI fails if any of them did.
@@ -115,7 +115,7 @@ ci: model_tests
 	$(call ci_part,function,signoff_function) & function=$$!; \
 	$(MAKE) -f $(ROOT)/Makefile place equiv_placed signoff_early check_floorplan check_floorplan_cases || status=1; \
 	wait $$function || status=1; cat $(CI_LOGS)/function.log; \
-	$(call ci_part,compact,VARIANT=compact place signoff_early check_floorplan check_floorplan_cases) & compact=$$!; \
+	$(call ci_part,compact,VARIANT=compact place equiv_placed signoff_early check_floorplan check_floorplan_cases) & compact=$$!; \
 	$(call ci_part,grade,GRADE=1250 place equiv_placed signoff_early) & grade=$$!; \
 	$(call ci_part,eco1_1250_function,GRADE=1250 ECO=eco1 signoff_function) & eco1_1250=$$!; \
 	$(MAKE) -f $(ROOT)/Makefile ECO=eco1 eco_model_tests signoff_function || status=1; \
