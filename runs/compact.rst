@@ -276,9 +276,11 @@ output and read up to 15.2 ps less slack at inputs, OpenSTA timed all
 8,456 registers and 17 scan ports under the shift-mode files, and
 ``scan_en`` needs 83.4 ps before a clock edge and 170.0 ps after one at SS.
 
-What was not run: the equivalence proof of the placed netlist by the
-project's own target (``make VARIANT=compact equiv_placed``), since
-sign-off's ``equiv`` and ``rtl`` passed on the final netlist.
+The project's own equivalence proof of the placed netlist against the
+patched RTL (``make VARIANT=compact equiv_placed``, run ``compact_equiv``
+on the same placed netlist as the release run's) gave ``Verdict:
+EQUIVALENT (exit 0)`` in 14 s, with ``scan_en`` held at 0; CI runs it in
+the derivative's part from commit f81bb86 on.
 
 Release 1.3 (run ``release_1.3``, the release record) ran ``make signoff``
 from a clean checkout of commit dc93d99: it rebuilt the derivative to the
@@ -319,3 +321,5 @@ clean clone of commit e7302b6 (run ``ci_1.3``) it exited 0 in 477 s. With
 ``MAKE`` standing for a command that fails for the derivative's part, and
 in a second trial for the 1.125 GHz function checks, ``make ci`` printed
 ``compact: failed`` and ``function: failed`` and exited non-zero.
+With the derivative's equivalence proof added to its part, ``.ci/run`` in a
+clean clone of commit f81bb86 (run ``ci_1.3_equiv``) exited 0 in 446 s.

@@ -66,3 +66,5 @@ release_1.3,hornbill_occ_1250_eco1,2026-12-24,signoff,23.8,0,12.2,0,0,20611,make
 release_1.3,hornbill_occ_compact,2026-12-24,signoff,35.3,0,10.9,0,0,20217,make signoff from a clean checkout of dc93d99 (exit 0 in 8214 s): SIGNOFF PASS with the release bars (30 passed); own checks pass; final DEF equal to compact_signoff's; see release.rst
 ci_1.3_serial,hornbill_occ_compact,2026-12-24,5_detail_place,-,-,-,-,-,-,".ci/run in a clean clone of dc93d99: exit 0 in 1146 s, the ECO function checks one after the other behind the grade's part; see compact.rst"
 ci_1.3,hornbill_occ_compact,2026-12-24,5_detail_place,-,-,-,-,-,-,".ci/run in a clean clone of e7302b6: exit 0 in 477 s with the parts side by side; see compact.rst"
+compact_equiv,hornbill_occ_compact,2026-12-24,5_detail_place,-,-,-,-,-,-,"make VARIANT=compact equiv_placed in the working folder on a placed netlist equal to the release run's: EQUIVALENT (exit 0) in 14 s; see compact.rst"
+ci_1.3_equiv,hornbill_occ_compact,2026-12-24,5_detail_place,-,-,-,-,-,-,".ci/run in a clean clone of f81bb86: exit 0 in 446 s with the derivative's equivalence proof in its part; see compact.rst"

@@ -127,12 +127,12 @@ four-state reset check on the RTL and the final netlist, SLVT share, and
 the floorplan check holding its utilization, core ratio, pin edges and
 order, macro orientations, chains and layers). `make VARIANT=compact ...`
 builds it in `build/compact`. CI runs its flow through detailed placement,
-its early sign-off and its floorplan check. Open for it, as for the other
+the equivalence proof of its placed netlist, its early sign-off and its
+floorplan check. Open for it, as for the other
 configurations: power and drop are estimates on the SRAMs' typical-only
 views, and no top has read its views; its timing models read up to 15.2 ps
 less slack than flat timing at inputs (within the correlation check's
-bound). The project's own equivalence target on its placed netlist was not
-run (sign-off's `equiv` and `rtl` checks pass on the final netlist).
+bound).
 
 ## Targets and results
 
@@ -287,10 +287,11 @@ parts side by side: the 1.25 GHz grade's synthesis, flow through detailed
 placement, equivalence proof of its placed netlist and early sign-off; the
 function checks on the patched sources for each ECO 1 configuration (and
 the patched model's tests), which also serve the compact derivative; and
-the compact derivative's flow through detailed placement, early sign-off
-and floorplan check with its failing cases. Each part's output is shown
+the compact derivative's flow through detailed placement, equivalence
+proof of its placed netlist, early sign-off and floorplan check with its
+failing cases. Each part's output is shown
 when it ends; CI fails if any part failed. In a clean clone of commit
-e7302b6 it took 477 s (run `ci_1.3`).
+f81bb86 it took 446 s (run `ci_1.3_equiv`).
 
 Every target takes `GRADE=1250` to work on the 1.25 GHz grade in
 `build/1250`; without it a target works on the 1.125 GHz design in
