@@ -434,8 +434,9 @@ release_bars:
 
 # Scan shift through every chain, the four-state reset check on the RTL and
 # on the final netlist (with the scan check's cell models), the SLVT
-# share of the final netlist, the floorplan, and the clock skew and
-# insertion delay of the final layout
+# share of the final netlist, the floorplan, the shift-mode coverage of the
+# signed-off constraints, and the clock skew and insertion delay of the final
+# layout
 project_checks:
 	@status=0; \
 	$(MAKE) -f $(ROOT)/Makefile scan_check || status=1; \
@@ -444,6 +445,7 @@ project_checks:
 	python3 $(ROOT)/scripts/vt_share.py $(FLOW_DIR)/6_final.v || status=1; \
 	$(MAKE) -f $(ROOT)/Makefile check_floorplan || status=1; \
 	$(MAKE) -f $(ROOT)/Makefile check_views_cases || status=1; \
+	$(MAKE) -f $(ROOT)/Makefile shift_coverage_signoff || status=1; \
 	$(MAKE) -f $(ROOT)/Makefile shift_coverage_cases || status=1; \
 	$(MAKE) -f $(ROOT)/Makefile clock_reports || status=1; \
 	grep -h FIGURE $(FLOW_DIR)/reports/6_final_clock.rpt || status=1; \
@@ -470,7 +472,7 @@ SHIFT_CASES_DIR := $(BUILD)/shift_coverage_cases
 # $(call shift_coverage,SDC,CORNER,REPORT,LOG)
 shift_coverage = VIEW_CORNER=$(2) VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(1) COVERAGE_REPORT=$(3) \
   $(STA) $(ROOT)/scripts/shift_coverage.tcl > $(4) 2>&1
-.PHONY: shift_coverage shift_coverage_cases scan_en_settle
+.PHONY: shift_coverage shift_coverage_signoff shift_coverage_cases scan_en_settle
 shift_coverage:
 	rm -f $(VIEWS_DIR)/shift_coverage_*.txt
 	mkdir -p $(VIEWS_DIR)/logs
@@ -486,10 +488,28 @@ shift_coverage:
 	    || { grep -h '^Error' $(VIEWS_DIR)/logs/shift_coverage_$$tag.log; echo "shift coverage, $$tag: no report"; status=1; }; \
 	done; exit $$status
 
+# The same count on the signed-off shift-mode SDC, which the sign-off reads,
+# at SS and FF. It fails on one untimed register or scan port.
+SHIFT_SIGNOFF_DIR := $(BUILD)/shift_coverage_signoff
+shift_coverage_signoff:
+	rm -rf $(SHIFT_SIGNOFF_DIR)
+	mkdir -p $(SHIFT_SIGNOFF_DIR)
+	@pids=""; \
+	for corner in $(VIEW_CORNERS); do \
+	  tag=$$( [ $$corner = slow ] && echo ss || echo ff ); \
+	  ( $(call shift_coverage,$(CONSTRAINTS_DIR)/$(MODE_CONFIG)_shift.sdc,$$corner,$(SHIFT_SIGNOFF_DIR)/$$tag.txt,$(SHIFT_SIGNOFF_DIR)/$$tag.log) ) & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for tag in ss ff; do \
+	  grep -h '^SHIFT COVERAGE' $(SHIFT_SIGNOFF_DIR)/$$tag.txt 2>/dev/null \
+	    || { grep -h '^Error' $(SHIFT_SIGNOFF_DIR)/$$tag.log; echo "shift coverage, signed-off SDC, $$tag: no report"; status=1; }; \
+	done; exit $$status
+
 # The coverage check must fail on the shift-mode SDC of release 1.2, which
 # held scan_en at 1, and name scan_en and the registers behind the clock
-# gates. The hand-off SDC check must then refuse scan_en's slack, which only
-# a file that leaves scan_en free may add.
+# gates. Read as a hand-off file, the same SDC leaves scan_en untimed, which
+# the signed-off constraints time, and the hand-off SDC check must fail.
 shift_coverage_cases:
 	rm -rf $(SHIFT_CASES_DIR)
 	mkdir -p $(SHIFT_CASES_DIR)
@@ -497,8 +517,12 @@ shift_coverage_cases:
 	grep '^SHIFT COVERAGE FAIL' $(SHIFT_CASES_DIR)/scan_en_held.txt
 	grep '^untimed port scan_en: held at 1 by case analysis' $(SHIFT_CASES_DIR)/scan_en_held.txt
 	grep -c ': no rising clock edge at' $(SHIFT_CASES_DIR)/scan_en_held.txt
+	$(call port_timing,$(ROOT)/tests/cases/shift_scan_en_held.sdc,slow,$(SHIFT_CASES_DIR)/scan_en_held_ports.txt,0)
 	! python3 $(ROOT)/scripts/check_handoff_sdc.py --sdc $(ROOT)/tests/cases/shift_scan_en_held.sdc \
-	  --signoff $(PORTS_DIR)/signoff_shift_slow.txt --handoff $(PORTS_DIR)/handoff_shift_slow.txt
+	  --signoff $(PORTS_DIR)/signoff_shift_slow.txt --handoff $(SHIFT_CASES_DIR)/scan_en_held_ports.txt \
+	  > $(SHIFT_CASES_DIR)/scan_en_held_check.txt
+	cat $(SHIFT_CASES_DIR)/scan_en_held_check.txt
+	grep -q '^FAIL max scan_en: timed in one set of constraints only' $(SHIFT_CASES_DIR)/scan_en_held_check.txt
 
 # Settle and hold time of scan_en at its SE loads under the hand-off
 # shift-mode SDC at SS and FF, and the window that they leave a tester in the

@@ -4,14 +4,10 @@
 Both were read in timer sessions of their own on the same views at the SDC's
 corner, and must give every port the same setup and hold slack.
 
-A shift-mode hand-off SDC leaves scan_en free, where the signed-off constraints
-hold it at 1. The timer then clocks the registers behind the clock gates, so a
-scan port that has no path under the signed-off constraints (scan_en itself, or
-a scan_in whose first flop sits behind a gate) may have one under the hand-off
-SDC. Such a port has no signed-off slack to compare with. It passes only when
-the SDC leaves scan_en free, and only with a slack of at least zero. Its budget
-is set by the same command as the other reset and scan inputs, whose slacks
-are compared.
+A port timed under one set of constraints only fails, so a shift-mode file
+that held scan_en at 1 fails against the signed-off constraints, which leave
+it free: scan_en, and any scan input whose first flop sits behind a clock
+gate, would have no path under it.
 """
 
 import argparse
@@ -23,9 +19,6 @@ TOLERANCE_PS = 0.05
 
 # A self-contained SDC reads no file and refers no budget to a register.
 NOT_SELF_CONTAINED = re.compile(r"\bsource\b|-reference_pin|at_mean_arrival|::env|\bopen\b|\bexec\b|\bglob\b")
-
-SCAN_EN_CASE = re.compile(r"^\s*set_case_analysis\s.*\bscan_en\b")
-SCAN_PORT = re.compile(r"scan_en|scan_in\[\d+\]|scan_out\[\d+\]")
 
 
 def fail(problems, text):
@@ -95,16 +88,12 @@ def main():
     sdc = Path(arguments.sdc)
     if not sdc.is_file():
         sys.exit(f"FAIL {sdc}: missing")
-    scan_en_free = True
     for number, line in enumerate(sdc.read_text().splitlines(), 1):
         code = line.split("#", 1)[0]
         if NOT_SELF_CONTAINED.search(code):
             fail(problems, f"{sdc}:{number}: not self-contained: {line.strip()}")
-        if SCAN_EN_CASE.search(code):
-            scan_en_free = False
 
     compared = 0
-    timed_here_only = []
     signoff_corner, signoff = read_report(arguments.signoff, problems)
     handoff_corner, handoff = read_report(arguments.handoff, problems)
     check_log(Path(arguments.handoff).with_suffix(".log"), problems)
@@ -118,12 +107,6 @@ def main():
             reference = signoff[port][delay]
             value = handoff[port][delay]
             name = f"{delay} {port[1]}"
-            if reference is None and value is not None and scan_en_free and SCAN_PORT.fullmatch(port[1]):
-                if value < 0:
-                    fail(problems, f"{name}: slack {value:.2f} ps, timed under the hand-off SDC only")
-                else:
-                    timed_here_only.append(name)
-                continue
             if (reference is None) != (value is None):
                 fail(problems, f"{name}: timed in one set of constraints only "
                                f"(signed-off {reference}, hand-off {value})")
@@ -141,10 +124,7 @@ def main():
     if problems:
         print(f"HANDOFF SDC FAIL {sdc.name}: {len(problems)} problems")
         sys.exit(1)
-    extra = ""
-    if timed_here_only:
-        extra = f"; {len(timed_here_only)} timed with scan_en free only ({', '.join(timed_here_only)})"
-    print(f"HANDOFF SDC PASS {sdc.name}: {compared} port slacks at {handoff_corner} equal the signed-off ones{extra}")
+    print(f"HANDOFF SDC PASS {sdc.name}: {compared} port slacks at {handoff_corner} equal the signed-off ones")
 
 
 if __name__ == "__main__":

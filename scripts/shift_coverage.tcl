@@ -22,6 +22,9 @@ read_liberty $lib_dir/fakeram7_64x256.lib
 read_verilog $views/hornbill_occ.v
 link_design hornbill_occ
 read_spef $views/hornbill_occ.spef
+# The project's own SDC propagates the clock once the tree is built, as the
+# sign-off times it; a hand-off file propagates it itself.
+set ::clock_tree_built 1
 puts "SDC $::env(VIEW_SDC)"
 read_sdc $::env(VIEW_SDC)
 

@@ -6,10 +6,9 @@ import re
 import sys
 from pathlib import Path
 
-# Mode settings. The function mode holds scan_en as the project's constraints
-# do. The shift mode leaves it free, unlike the sign-off constraints, because
-# OpenSTA, which the NPU top times with, would otherwise leave every register
-# behind a clock gate unclocked.
+# Mode settings, as in the signed-off constraints of each mode: the function
+# mode holds scan_en at 0, and the shift mode leaves it free, because held at 1
+# it would leave every register behind a clock gate unclocked in OpenSTA.
 MODES = {
     "func": {
         "period": 889,
@@ -23,10 +22,11 @@ MODES = {
         "title": "scan shift at 100 MHz on the core clock port",
         "case": [
             "The tester holds scan_en high for the whole shift, but it gets no case",
-            "analysis here. Held at 1, it makes OpenSTA drop the clock gates' CLK to",
-            "GCLK arc that carries the rising edge, so every register behind a gate",
-            "would be left unclocked. Left free, scan_en is timed as an input like the",
-            "other scan ports, and the registers are timed at the shift clock with",
+            "analysis, here as in the signed-off constraints. Held at 1, it makes",
+            "OpenSTA drop the clock gates' CLK to GCLK arc that carries the rising",
+            "edge, so every register behind a gate would be left unclocked. Left",
+            "free, scan_en is timed as an input like the other scan ports, against",
+            "the same budget, and the registers are timed at the shift clock with",
             "either value of it.",
         ],
     },

@@ -10,10 +10,11 @@ set_propagated_clock [get_clocks core_clk]
 
 # mode
 # The tester holds scan_en high for the whole shift, but it gets no case
-# analysis here. Held at 1, it makes OpenSTA drop the clock gates' CLK to
-# GCLK arc that carries the rising edge, so every register behind a gate
-# would be left unclocked. Left free, scan_en is timed as an input like the
-# other scan ports, and the registers are timed at the shift clock with
+# analysis, here as in the signed-off constraints. Held at 1, it makes
+# OpenSTA drop the clock gates' CLK to GCLK arc that carries the rising
+# edge, so every register behind a gate would be left unclocked. Left
+# free, scan_en is timed as an input like the other scan ports, against
+# the same budget, and the registers are timed at the shift clock with
 # either value of it.
 
 # on-chip variation
@@ -38,29 +39,29 @@ set_load 10 [all_outputs]
 # each corner has its own file, in which the arrival at the register
 # nearest the mean is written out: max budgets add its late arrival and
 # min budgets its early arrival.
-#   u_gather.g_bank[3].u_queue.entry_texel[75]$_DFFE_PP_/CLK
-#   early 134.77 ps, late 157.42 ps
+#   u_gather.g_bank[1].u_queue.entry_texel[445]$_DFFE_PP_/CLK
+#   early 134.62 ps, late 156.57 ps
 
 # texel stream, north edge, 445.00 ps outside
-set_input_delay -clock core_clk -max 602.42 [get_ports {tex_valid tex_data[*] tex_last}]
-set_input_delay -clock core_clk -min 134.77 [get_ports {tex_valid tex_data[*] tex_last}]
-set_output_delay -clock core_clk -max 287.58 [get_ports {tex_ready}]
-set_output_delay -clock core_clk -min -134.77 [get_ports {tex_ready}]
+set_input_delay -clock core_clk -max 601.57 [get_ports {tex_valid tex_data[*] tex_last}]
+set_input_delay -clock core_clk -min 134.62 [get_ports {tex_valid tex_data[*] tex_last}]
+set_output_delay -clock core_clk -max 288.43 [get_ports {tex_ready}]
+set_output_delay -clock core_clk -min -134.62 [get_ports {tex_ready}]
 
 # query and configuration stream, north edge, 355.00 ps outside
-set_input_delay -clock core_clk -max 512.42 [get_ports {qry_valid qry_data[*]}]
-set_input_delay -clock core_clk -min 134.77 [get_ports {qry_valid qry_data[*]}]
-set_output_delay -clock core_clk -max 197.58 [get_ports {qry_ready}]
-set_output_delay -clock core_clk -min -134.77 [get_ports {qry_ready}]
+set_input_delay -clock core_clk -max 511.57 [get_ports {qry_valid qry_data[*]}]
+set_input_delay -clock core_clk -min 134.62 [get_ports {qry_valid qry_data[*]}]
+set_output_delay -clock core_clk -max 198.43 [get_ports {qry_ready}]
+set_output_delay -clock core_clk -min -134.62 [get_ports {qry_ready}]
 
 # result stream, south edge, 400.00 ps outside
-set_input_delay -clock core_clk -max 557.42 [get_ports {res_ready}]
-set_input_delay -clock core_clk -min 134.77 [get_ports {res_ready}]
-set_output_delay -clock core_clk -max 242.58 [get_ports {res_valid res_data[*]}]
-set_output_delay -clock core_clk -min -134.77 [get_ports {res_valid res_data[*]}]
+set_input_delay -clock core_clk -max 556.57 [get_ports {res_ready}]
+set_input_delay -clock core_clk -min 134.62 [get_ports {res_ready}]
+set_output_delay -clock core_clk -max 243.43 [get_ports {res_valid res_data[*]}]
+set_output_delay -clock core_clk -min -134.62 [get_ports {res_valid res_data[*]}]
 
 # reset and scan, no budget from the NPU top, 5000.00 ps outside
-set_input_delay -clock core_clk -max 5157.42 [get_ports {rst_n scan_en scan_in[*]}]
-set_input_delay -clock core_clk -min 134.77 [get_ports {rst_n scan_en scan_in[*]}]
-set_output_delay -clock core_clk -max 4842.58 [get_ports {scan_out[*]}]
-set_output_delay -clock core_clk -min -134.77 [get_ports {scan_out[*]}]
+set_input_delay -clock core_clk -max 5156.57 [get_ports {rst_n scan_en scan_in[*]}]
+set_input_delay -clock core_clk -min 134.62 [get_ports {rst_n scan_en scan_in[*]}]
+set_output_delay -clock core_clk -max 4843.43 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -min -134.62 [get_ports {scan_out[*]}]

@@ -10,10 +10,11 @@ set_propagated_clock [get_clocks core_clk]
 
 # mode
 # The tester holds scan_en high for the whole shift, but it gets no case
-# analysis here. Held at 1, it makes OpenSTA drop the clock gates' CLK to
-# GCLK arc that carries the rising edge, so every register behind a gate
-# would be left unclocked. Left free, scan_en is timed as an input like the
-# other scan ports, and the registers are timed at the shift clock with
+# analysis, here as in the signed-off constraints. Held at 1, it makes
+# OpenSTA drop the clock gates' CLK to GCLK arc that carries the rising
+# edge, so every register behind a gate would be left unclocked. Left
+# free, scan_en is timed as an input like the other scan ports, against
+# the same budget, and the registers are timed at the shift clock with
 # either value of it.
 
 # on-chip variation
@@ -38,29 +39,29 @@ set_load 10 [all_outputs]
 # each corner has its own file, in which the arrival at the register
 # nearest the mean is written out: max budgets add its late arrival and
 # min budgets its early arrival.
-#   u_gather.g_bank[2].u_queue.entry_texel[61]$_DFFE_PP_/CLK
-#   early 216.32 ps, late 257.06 ps
+#   u_mlp.bias_layer[0].bias_word[3].word_q[13]$_SDFF_PP0_/CLK
+#   early 217.05 ps, late 258.25 ps
 
 # texel stream, north edge, 445.00 ps outside
-set_input_delay -clock core_clk -max 702.06 [get_ports {tex_valid tex_data[*] tex_last}]
-set_input_delay -clock core_clk -min 216.32 [get_ports {tex_valid tex_data[*] tex_last}]
-set_output_delay -clock core_clk -max 187.94 [get_ports {tex_ready}]
-set_output_delay -clock core_clk -min -216.32 [get_ports {tex_ready}]
+set_input_delay -clock core_clk -max 703.25 [get_ports {tex_valid tex_data[*] tex_last}]
+set_input_delay -clock core_clk -min 217.05 [get_ports {tex_valid tex_data[*] tex_last}]
+set_output_delay -clock core_clk -max 186.75 [get_ports {tex_ready}]
+set_output_delay -clock core_clk -min -217.05 [get_ports {tex_ready}]
 
 # query and configuration stream, north edge, 355.00 ps outside
-set_input_delay -clock core_clk -max 612.06 [get_ports {qry_valid qry_data[*]}]
-set_input_delay -clock core_clk -min 216.32 [get_ports {qry_valid qry_data[*]}]
-set_output_delay -clock core_clk -max 97.94 [get_ports {qry_ready}]
-set_output_delay -clock core_clk -min -216.32 [get_ports {qry_ready}]
+set_input_delay -clock core_clk -max 613.25 [get_ports {qry_valid qry_data[*]}]
+set_input_delay -clock core_clk -min 217.05 [get_ports {qry_valid qry_data[*]}]
+set_output_delay -clock core_clk -max 96.75 [get_ports {qry_ready}]
+set_output_delay -clock core_clk -min -217.05 [get_ports {qry_ready}]
 
 # result stream, south edge, 400.00 ps outside
-set_input_delay -clock core_clk -max 657.06 [get_ports {res_ready}]
-set_input_delay -clock core_clk -min 216.32 [get_ports {res_ready}]
-set_output_delay -clock core_clk -max 142.94 [get_ports {res_valid res_data[*]}]
-set_output_delay -clock core_clk -min -216.32 [get_ports {res_valid res_data[*]}]
+set_input_delay -clock core_clk -max 658.25 [get_ports {res_ready}]
+set_input_delay -clock core_clk -min 217.05 [get_ports {res_ready}]
+set_output_delay -clock core_clk -max 141.75 [get_ports {res_valid res_data[*]}]
+set_output_delay -clock core_clk -min -217.05 [get_ports {res_valid res_data[*]}]
 
 # reset and scan, no budget from the NPU top, 5000.00 ps outside
-set_input_delay -clock core_clk -max 5257.06 [get_ports {rst_n scan_en scan_in[*]}]
-set_input_delay -clock core_clk -min 216.32 [get_ports {rst_n scan_en scan_in[*]}]
-set_output_delay -clock core_clk -max 4742.94 [get_ports {scan_out[*]}]
-set_output_delay -clock core_clk -min -216.32 [get_ports {scan_out[*]}]
+set_input_delay -clock core_clk -max 5258.25 [get_ports {rst_n scan_en scan_in[*]}]
+set_input_delay -clock core_clk -min 217.05 [get_ports {rst_n scan_en scan_in[*]}]
+set_output_delay -clock core_clk -max 4741.75 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -min -217.05 [get_ports {scan_out[*]}]
