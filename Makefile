@@ -608,6 +608,7 @@ handoff:
 	python3 $(ROOT)/scripts/package_summary.py --config $(CONFIG) --commit "$$(cat $(HANDOFF_DIR)/COMMIT)" \
 	  --report $(SIGNOFF_OUT)/$(CONFIG)/report.json --log $(SIGNOFF_OUT)/$(CONFIG).txt \
 	  --checks-log $(SIGNOFF_OUT)/project_checks.txt \
+	  --settings $(ROOT)/flow/settings.tcl $(FLOW_GRADE_SETTINGS) \
 	  --out $(HANDOFF_DIR)/SUMMARY.rst
 	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | LC_ALL=C sort | xargs sha256sum > SHA256SUMS
 	@echo "hand-off package: $(HANDOFF_DIR) ($$(wc -l < $(HANDOFF_DIR)/SHA256SUMS) files)"

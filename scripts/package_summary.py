@@ -18,7 +18,8 @@ FIGURES = [
     ("die_width_um", "Die width", "um", 1.0, "{:.3f}"),
     ("die_height_um", "Die height", "um", 1.0, "{:.3f}"),
     ("die_area_um2", "Die area", "um2", 1.0, "{:,.1f}"),
-    ("utilisation_pct", "Core utilization, final", "%", 1.0, "{:.2f}"),
+    ("utilisation_pct", "Utilization by the sign-off: cells, taps and macros over its core_area_um2", "%", 1.0, "{:.2f}"),
+    ("core_area_um2", "Sign-off's core_area_um2: the rows' bounding box", "um2", 1.0, "{:,.1f}"),
     ("placed_cells", "Placed cells", "", 1.0, "{:,.0f}"),
     ("registers", "Registers", "", 1.0, "{:,.0f}"),
     ("power_mw", "Power at TT on the workload (estimate)", "mW", 1.0, "{:.2f}"),
@@ -58,6 +59,8 @@ def main():
     parser.add_argument("--report", required=True, type=Path, help="report.json of the whole sign-off run with the release bars")
     parser.add_argument("--log", required=True, type=Path, help="output of that run")
     parser.add_argument("--checks-log", required=True, type=Path, help="output of make project_checks")
+    parser.add_argument("--settings", required=True, type=Path, nargs="+",
+                        help="flow settings in the order the flow reads them; the last core_margin holds")
     parser.add_argument("--out", required=True, type=Path)
     args = parser.parse_args()
 
@@ -77,6 +80,25 @@ def main():
             if key not in figures:
                 raise SummaryError(f"{args.report} has no figure {key}")
             rows.append((label, (form.format(scale * float(figures[key])) + " " + unit).strip()))
+        # The floorplan's core is the die less the core margin on each side.
+        # The sign-off's core_area_um2 is the bounding box of the rows, which
+        # leaves out macros that reach the core's edge with no row beside
+        # them, while its utilization counts those macros.
+        margin = None
+        for settings in args.settings:
+            if not settings.is_file():
+                raise SummaryError(f"{settings} is missing")
+            for match in re.finditer(r"^set core_margin\s+([0-9.]+)\s*$", settings.read_text(), re.M):
+                margin = float(match.group(1))
+        if margin is None:
+            raise SummaryError("no core_margin in the flow settings")
+        for key in ("die_width_um", "die_height_um", "core_area_um2", "utilisation_pct"):
+            if key not in figures:
+                raise SummaryError(f"{args.report} has no figure {key}")
+        floorplan_core = (float(figures["die_width_um"]) - 2 * margin) * (float(figures["die_height_um"]) - 2 * margin)
+        filled = float(figures["utilisation_pct"]) / 100.0 * float(figures["core_area_um2"])
+        rows.append(("Floorplan's core: the die less the core margin", f"{floorplan_core:,.1f} um2"))
+        rows.append(("Utilization on the floorplan's core: cells, taps and macros", f"{100.0 * filled / floorplan_core:.2f} %"))
         drops = [item for item in report["checks"].get("ir", {}).get("items", [])
                  if item.get("name", "").startswith("drop/")]
         if not drops:
