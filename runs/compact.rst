@@ -244,9 +244,10 @@ on 60% of the row area: the strap pitch went from 10.8 to 8.1 um, and the
 rail distance to the nearest stack with it, and the M8 pair through the
 gap feeds the east column from both sides. The clock tree spans a smaller
 die with the same 8,414 sinks, yet its skew at the registers rose by 6 ps
-and the SRAM clocks lead the mean register arrival by 34.3 ps against 29.7
-in release 1.0 (aim 30 ps). The cause was not looked into, and every clock
-item of the sign-off passed. The worst hold at FF is a scan input into a
+and the SRAM clocks lead the mean register arrival by up to 34.3 ps, where
+release 1.0's weight SRAM leads by 29.7 ps and its tile banks by 11.6 to
+17.6 ps (aim 30 ps). Every clock item of the sign-off passed. The cause is
+under Clock tree, below. The worst hold at FF is a scan input into a
 blend flop, +10.9 ps, above the 4 to 6 ps by which a top's flat timing can
 read a block's hold worse.
 
@@ -323,3 +324,111 @@ in a second trial for the 1.125 GHz function checks, ``make ci`` printed
 ``compact: failed`` and ``function: failed`` and exited non-zero.
 With the derivative's equivalence proof added to its part, ``.ci/run`` in a
 clean clone of commit f81bb86 (run ``ci_1.3_equiv``) exited 0 in 446 s.
+
+Utilization: what each figure divides by
+----------------------------------------
+
+The sign-off's ``utilisation_pct`` divides the cells, taps and macros by
+its ``core_area_um2``, and that is the bounding box of the rows, not the
+floorplan's core. In release 1.0 the rows fill the core, so the two agree
+(33,878.5 um2). In the derivative the rows of the final DEF run from
+x = 2.160 to 185.868 um and y = 2.160 to 135.810 um, 183.708 x 133.650 um
+or 24,552.6 um2 (read from the DEF's ROW lines), while the floorplan's core
+runs to x = 204.768 um: 202.608 x 133.650 um, 27,078.6 um2. The 18.9 um
+strip east of the last row, 2,526.0 um2, holds the east end of the bank
+row (``u_buf1.u_bank3`` from x = 188.028 um) and of the weight macro under
+it, and no row, since both macros reach the core's east edge. The macros'
+whole area counts in the sign-off's numerator, so its 82.34% overstates
+how full the core is. Over the floorplan's core the same routed cells,
+taps and macros (82.34% of 24,552.6 = 20,216.9 um2) fill 74.66%; the cells
+and macros alone, 7,306.2 + 12,791.9 um2, 74.2%. Its standard-cell area is
+below ``hornbill_occ_eco1``'s 7,393.2 um2.
+
+=============================================  ===============  ===============
+Utilization (run ``release_1.3``)              ``hornbill_occ``  Derivative
+=============================================  ===============  ===============
+At the floorplan: synthesized cells and        56.0%            70.1%
+macros over the floorplan's core
+Routed: cells, taps and macros over the        59.90%           74.66%
+floorplan's core
+Routed: the sign-off's ``utilisation_pct``,    59.90%           82.34%
+over the rows' bounding box
+=============================================  ===============  ===============
+
+From release 1.3.1 each package's ``SUMMARY.rst`` gives the sign-off's
+figure and its ``core_area_um2`` beside the floorplan's core (the die less
+the ``core_margin`` of the flow settings on each side) and the routed
+utilization over it (``scripts/package_summary.py``).
+
+Clock tree: skew and SRAM lead
+------------------------------
+
+``scripts/clock_report.tcl`` now lists, for each corner, the free and the
+gated registers' spread, and the earliest and latest register and the SRAM
+farthest from the mean with every cell of the tree above it and its place.
+Read on the final layouts of runs ``compact_signoff`` and ``release_1.0``
+(the same DEFs as release 1.3), at SS:
+
+======================================  ====================  ====================
+Figure                                  ``hornbill_occ``      Derivative
+======================================  ====================  ====================
+Register skew                           21.6 ps               28.0 ps
+Free registers (5,325 / 5,332)          227.7 to 243.7 ps     228.5 to 247.7 ps
+Registers behind a clock gate (3,073)   231.3 to 249.3 ps     231.6 to 256.5 ps
+Earliest register                       ``u_res_tx``          ``u_pkt_rx``
+                                        result skid at        ``bias_wr_data`` at
+                                        (151, 20), 6 levels   (178, 105), 6 levels
+Latest register                         ``u_mlp.hidden_q`` at  bias word 11 of
+                                        (110, 24), 7 levels   layer 1 at (132, 62),
+                                                              7 levels
+======================================  ====================  ====================
+
+The latest registers sit behind the MLP's clock gates in both layouts. The
+tree builder gives each gate a subtree of its own (a BUFx24 at the gate,
+then leaf buffers), so a gated register is one level deeper than a free
+one, and the builder balances the branch above each gate against the free
+registers. In the derivative the MLP's registers spread over the channels
+between and beside the macros: the second sum stage's 512 flops span
+67 x 99 um (65 x 77 um in release 1.0) and reach from the gate at
+(147, 48) across the bank row to y = 105 um, where one leaf buffer of its
+subtree lies 87 um from the subtree's root and lands at 251.5 ps. Bias
+word 11 of layer 1 hangs on a BUFx4 leaf net (``clkbuf_leaf_13_clk``, at
+159.8 ps), and its gate (29.5 ps), subtree root (29.9 ps) and leaf buffer
+(36.4 ps) bring its 32 flops to 255.2 to 256.5 ps. The earliest register is
+a free flop of the packet receiver near the north-east corner, on a branch
+of five buffers whose last leg is 16 um. So the free registers spread
+3.2 ps more than in release 1.0 and the gated ones 6.9 ps more; the skew
+comes from the floorplan's split channels and the gated subtrees' span,
+not from a setting of the tree. The fast corner's skew is 16.8 ps (17.3 ps
+in release 1.0).
+
+The SRAM lead: at the tree stage the script takes the mean register
+arrival (246.8 ps in the estimate, SS), sets the aim 30 ps before it
+(``sram_clock_lead``), and then hangs the weight SRAM's buffer (+0.4 ps
+from the aim) and moves the two tile-bank gates up the tree to the trunk
+net ``clknet_1_0__f_clk`` (their banks +3.2 and +6.1 ps from the aim on
+average). The gates' clock pins and the wire to them load that net,
+which feeds every register: the gates stand in the middle channel at the
+north edge, (101, 135), about 90 um from the trunk buffer at (97, 47),
+and the net's northernmost other load is a buffer at (132, 99). Read on the tree stage's
+database with the stage's own estimate, the register mean is 254.5 ps with
+the gates on the net and 246.4 ps with their clock pins taken off it, so
+the moves delay every register by 8.1 ps after the aim was set. In
+release 1.0 the same net already runs to a buffer at (116, 143), beside
+the gates at (112, 147) and (120, 146), so they add less wire, and 4.0 ps. The banks keep
+their arrival, and so lead by 28.7 to 34.2 ps at the end of the stage and
+28.5 to 34.3 ps on the final layout, 30.5 and 32.6 ps on average for the
+two gates; the weight SRAM leads by 27.7 ps. In release 1.0 the same
+gates stopped 19.8 and 25.5 ps short of the aim, because a higher net
+would have cost their enables the setup margin, so its banks lead by only
+11.6 to 17.6 ps.
+
+The aim itself, 30 ps, is the specification's, and the script meets it
+within the gates' step of one tree level (about 30 ps); the 4.3 ps beyond
+it on ``u_buf1.u_bank2`` comes from the order of the steps, which sets the
+aim before the moves load the trunk. No setting misses the aim, so the
+derivative's layout stays as signed off. Setting the aim again after the
+moves would change the tree script of every configuration and all five
+layouts, and is left for a later layout. The cost of the extra lead is on
+the SRAM inputs' setup, which keeps +119.5 ps at SS (estimate).
+

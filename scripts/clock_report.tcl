@@ -113,6 +113,67 @@ proc arrival {pin scene} {
   return [expr {($early + $late) / 2.0}]
 }
 
+# The tree above a clock pin, from its driver up to the port: each cell on
+# the way with its lower-left corner in um.
+set dbu [$block getDbUnitsPerMicron]
+proc tree_path {pin} {
+  set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {$inst eq "NULL"} {
+    fail "no instance for [get_full_name $pin]"
+  }
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  set path {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach it [$net getITerms] {
+      if {[$it isOutputSignal]} {
+        set driver $it
+        break
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set cell [$driver getInst]
+    lappend path $cell
+    if {[llength $path] > 40} {
+      fail "the tree above [get_full_name $pin] has no end"
+    }
+    set input ""
+    foreach it [$cell getITerms] {
+      if {[$it isInputSignal] && [[$it getMTerm] getName] in {A CLK}} {
+        set input $it
+      }
+    }
+    if {$input eq ""} {
+      fail "[$cell getName] on the tree above [get_full_name $pin] has no clock input"
+    }
+    set net [$input getNet]
+  }
+  return $path
+}
+proc place_of {inst} {
+  set box [$inst getBBox]
+  return [format "(%.1f, %.1f)" [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}]]
+}
+proc gated {pin} {
+  foreach cell [tree_path $pin] {
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc say_path {pin time} {
+  set path [tree_path $pin]
+  set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+  say [format "    %.1f ps  %s at %s, %d levels:" $time [get_full_name $pin] [place_of $inst] [llength $path]]
+  foreach cell $path {
+    say [format "      %s %s at %s" [[$cell getMaster] getName] [$cell getName] [place_of $cell]]
+  }
+}
+
 set report [open $reports/${stage}_clock.rpt w]
 proc say {line} {
   puts $line
@@ -158,15 +219,42 @@ foreach scene {slow fast} {
   say [format "  port registers   %.1f ps from the mean at %s, %d of %d over %.1f ps" \
     $port_offset $port_pin $over [dict size $at_ports] $bar]
 
+  # The sinks that set the skew, and the spread of the registers behind a
+  # clock gate and of the free ones
+  set order {}
+  dict for {pin time} $times {
+    lappend order [list $pin $time]
+  }
+  set order [lsort -real -index 1 $order]
+  set spread {free {} gated {}}
+  foreach entry $order {
+    dict lappend spread [expr {[gated [lindex $entry 0]] ? "gated" : "free"}] [lindex $entry 1]
+  }
+  foreach kind {free gated} {
+    set values [lsort -real [dict get $spread $kind]]
+    if {[llength $values]} {
+      say [format "  %-5s registers %d, %.1f to %.1f ps" $kind [llength $values] [lindex $values 0] [lindex $values end]]
+    }
+  }
+  say "  earliest register"
+  say_path {*}[lindex $order 0]
+  say "  latest register"
+  say_path {*}[lindex $order end]
+
   set macro_offset 0.0
+  set macro_lead ""
   foreach pin $macros {
     set time [arrival $pin $scene]
     set offset [expr {$time - $mean}]
     if {abs($offset) > abs($macro_offset)} {
       set macro_offset $offset
+      set macro_lead [list $pin $time]
     }
     say [format "  SRAM %-40s %.1f ps, %+.1f against the mean" [get_full_name $pin] $time $offset]
   }
+
+  say "  SRAM farthest from the mean"
+  say_path {*}$macro_lead
 
   say [format "FIGURE clock_insertion_%s_ps %.1f" $scene $mean]
   say [format "FIGURE clock_skew_%s_ps %.1f" $scene [expr {$latest - $earliest}]]
