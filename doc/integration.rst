@@ -14,7 +14,7 @@ Views
 
 ``make views`` builds the hand-off views from the routed layout into
 ``build/views``, and ``make signoff`` packs them with the constraints and
-the reports of its own run into ``build/handoff/hornbill_occ_1.3``
+the reports of its own run into ``build/handoff/hornbill_occ_1.3.1``
 (release 1.3, whose layout is release 1.0's), with a ``SHA256SUMS`` list
 and the commit they were built from. ``SUMMARY.rst`` in each package is
 written by the run that built it: the commit, the verdict lines, and the
@@ -174,30 +174,34 @@ inverts at every stage, and the chain order is written by the flow to
 ``build/flow/scan_chains.txt``. In function mode ``scan_en`` must be held at
 0. The clock gates' test enable is ``scan_en``, so every register shifts.
 
-The sign-off's shift mode holds ``scan_en`` at 1 by case analysis, and with
-that OpenSTA passes no rising edge through the block's 42 clock gates. The
-gate's Liberty cell (``ICGx2_ASAP7_75t_R``) gives CLK to GCLK one arc
-without a condition, the only one with a rising edge, and two falling-edge
-arcs under the conditions ``ENA+(!ENA*SE)`` and ``!ENA*!SE``. OpenSTA takes
-the unconditional arc as the default of the conditional ones and disables
-it once one of their conditions is constant true, as SE at 1 makes the
-first. The gated clocks then carry only the falling edge, so the 3,073 MLP
-flops and the eight tile-bank SRAMs behind the gates launch and capture
-nothing, and the 252 flops whose scan input comes from one of them have no
-path at that input. The gate itself passes the clock with its test enable
-at 1, so only the timer loses it.
+The shift mode leaves ``scan_en`` free, in the signed-off constraints and
+in the hand-off files alike, and gives it the 5 ns budget of the other
+reset and scan inputs. Up to release 1.3 the signed-off shift mode held
+``scan_en`` at 1 by case analysis, and with that OpenSTA passes no rising
+edge through the block's 42 clock gates. The gate's Liberty cell
+(``ICGx2_ASAP7_75t_R``) gives CLK to GCLK one arc without a condition, the
+only one with a rising edge, and two falling-edge arcs under the conditions
+``ENA+(!ENA*SE)`` and ``!ENA*!SE``. OpenSTA takes the unconditional arc as
+the default of the conditional ones and disables it once one of their
+conditions is constant true, as SE at 1 makes the first. The gated clocks
+then carry only the falling edge, so the 3,073 MLP flops and the eight
+tile-bank SRAMs behind the gates launch and capture nothing, and the flops
+whose scan input comes from one of them have no path at that input. The
+gate itself passes the clock with its test enable at 1, so only the timer
+loses it.
 
-The hand-off shift-mode files therefore leave ``scan_en`` free and give it
-the budget of the other scan inputs. OpenSTA then times every register at
-the 10 ns clock with either value of ``scan_en``, which covers the shift
-paths as well as the function paths at the shift clock, and times
-``scan_en`` itself. Every port that the sign-off's shift mode times keeps
-its signed-off slack. Registers and scan ports that OpenSTA leaves untimed,
-at SS and FF alike (run ``handoff_1.2.1``):
+With ``scan_en`` free, OpenSTA times every register at the 10 ns clock with
+either value of ``scan_en``, which covers the shift paths as well as the
+function paths at the shift clock, and times ``scan_en`` itself into every
+SE pin against its budget. The hand-off shift-mode files follow from the
+signed-off ones, and every port keeps its signed-off slack. Registers and
+scan ports that OpenSTA leaves untimed, at SS and FF alike (the
+project's count, runs ``handoff_1.2.1`` and ``shift_signoff_1.3.1``):
 
 ==========================  ====================  ============================
-Configuration               ``scan_en`` held at   Hand-off shift-mode files
-                            1 (release 1.2)
+Configuration               ``scan_en`` held at   ``scan_en`` free: signed-off
+                            1 (signed-off shift   and hand-off shift-mode
+                            mode up to 1.3)       files from release 1.3.1
 ==========================  ====================  ============================
 ``hornbill_occ``            3,333 registers,      none of 8,449 registers and
                             ``scan_en``           17 scan ports
@@ -209,12 +213,17 @@ Configuration               ``scan_en`` held at   Hand-off shift-mode files
 ``hornbill_occ_1250_eco1``  3,333 registers,      none of 8,456 registers and
                             ``scan_en``,          17 scan ports
                             ``scan_in[4]``
+``hornbill_occ_compact``    3,314 registers,      none of 8,456 registers and
+                            ``scan_en``           17 scan ports
 ==========================  ====================  ============================
 
 The registers count the flops, the nine SRAMs and the clock gates. ``make
-shift_coverage`` repeats the count for one configuration and fails on any
-untimed register or scan port, and its reports (``shift_coverage_ss.txt``
-and ``shift_coverage_ff.txt``) are in the views folder. A top that times
+shift_coverage`` repeats the count on the hand-off files of one
+configuration and ``make shift_coverage_signoff`` on its signed-off
+shift-mode constraints, which ``make project_checks`` runs too; each fails
+on one untimed register or scan port. The hand-off reports
+(``shift_coverage_ss.txt`` and ``shift_coverage_ff.txt``) are in the views
+folder. A top that times
 the block flat in OpenSTA must not put its own case analysis on
 ``scan_en`` in shift mode, or it loses the same registers.
 
@@ -257,8 +266,13 @@ With shift and capture both at 100 MHz, the 10 ns window applies. Only a
 tester that switches ``scan_en`` at speed, between the last shift and a
 launch at the function clock, has the smaller window. ``make
 scan_en_settle`` writes these figures for one configuration to
-``scan_en_settle.txt`` in the views folder. The sign-off itself never
-times ``scan_en``, since both of its modes hold it by case analysis.
+``scan_en_settle.txt`` in the views folder. From release 1.3.1 the
+sign-off's shift mode times ``scan_en`` too, against its budget of 5 ns
+outside the block and 0 ps of hold, and its worst setup path in shift mode
+is now ``scan_en`` into a clock gate's SE pin (+4,616.9 ps at SS in
+``hornbill_occ``, run ``shift_signoff_1.3.1``). The function mode holds it
+at 0. The settle and hold times above stay the figures for a tester; the
+sign-off's slacks count from the 5 ns budget and the SDC's uncertainty.
 
 Power
 -----
@@ -277,7 +291,7 @@ Speed grade at 1.25 GHz
 
 The grade ``hornbill_occ_1250`` is the same RTL closed at 800 ps. ``make
 GRADE=1250 views`` builds its views into ``build/1250/views``, and ``make
-signoff`` packs them into ``build/1250/handoff/hornbill_occ_1250_1.3``.
+signoff`` packs them into ``build/1250/handoff/hornbill_occ_1250_1.3.1``.
 Its committed copies are in ``tools/views/1250`` and
 ``constraints/handoff/1250`` (``hornbill_occ_1250_MODE_CORNER.sdc``). The
 figures here come from run ``grade_signoff`` (the grade's run record),
@@ -328,11 +342,12 @@ read the grade's own models and SDC files. The drop stays within the
 Hold at FF keeps 15.0 ps inside the grade, so a top timed flat can lose
 the 4 to 6 ps that flat timing has read worse than a block alone and still
 pass. In the grade the first flop of chain 4 sits behind a clock gate, so
-under the sign-off's shift mode, which holds ``scan_en`` at 1, OpenSTA
-finds no path from ``scan_in[4]`` (see Test). The hand-off shift-mode files
-leave ``scan_en`` free and time it, with 4,745.9 ps of setup and 94.7 ps of
-hold slack at SS and 4,856.6 ps and 35.2 ps at FF. The sign-off times
-those registers, and its shift-mode hold at FF is +15.0 ps.
+under the shift mode that held ``scan_en`` at 1 up to release 1.3 OpenSTA
+found no path from ``scan_in[4]`` (see Test). The shift mode now leaves
+``scan_en`` free and times both; ``scan_en`` keeps 4,407.3 ps of setup and
+128.4 ps of hold slack at SS and 4,664.2 ps and 72.1 ps at FF (run
+``shift_signoff_1.3.1``, OpenSTA on the views). The sign-off's shift-mode
+hold at FF is +15.0 ps.
 
 Functional ECO 1: tie flag
 --------------------------
@@ -352,9 +367,9 @@ Configuration               Clock      Start layout                  ``make`` op
 
 ``make ECO=eco1 views`` builds the views into ``build/eco1/views``, and
 ``make signoff`` packs the hand-off package
-``build/eco1/handoff/hornbill_occ_eco1_1.3``. For the grade the views are in
+``build/eco1/handoff/hornbill_occ_eco1_1.3.1``. For the grade the views are in
 ``build/1250/eco1/views`` and the package is
-``build/1250/eco1/handoff/hornbill_occ_1250_eco1_1.3``. The committed
+``build/1250/eco1/handoff/hornbill_occ_1250_eco1_1.3.1``. The committed
 copies are in ``tools/views/eco1`` and ``tools/views/1250/eco1``, and the
 SDC files in ``constraints/handoff/eco1`` and
 ``constraints/handoff/1250/eco1`` (``hornbill_occ_eco1_MODE_CORNER.sdc`` and
@@ -389,7 +404,7 @@ has the function, ports, port budgets, clock, modes, supplies and macro
 name of ``hornbill_occ_eco1``, so a top can take either, but it does not fit
 the slot of the other configurations. ``make VARIANT=compact views`` builds
 its views into ``build/compact/views`` and ``make signoff`` packs them into
-``build/compact/handoff/hornbill_occ_compact_1.3`` with the same contents
+``build/compact/handoff/hornbill_occ_compact_1.3.1`` with the same contents
 as the other packages. The committed copies are in ``tools/views/compact``
 and ``constraints/handoff/compact`` (``hornbill_occ_compact_MODE_CORNER.sdc``).
 The figures below come from run ``compact_signoff`` (the derivative's run
@@ -404,6 +419,9 @@ Figure                         ``hornbill_occ_eco1``   ``hornbill_occ_compact``
 Die                            237.114 x 149.850 um,   206.928 x 137.970 um,
                                35,531.5 um2            28,549.9 um2
 Core                           232.794 x 145.530 um    202.608 x 133.650 um
+Rows' bounding box             the core                183.708 x 133.650 um
+Cells, taps and macros over    59.90%                  74.66%
+the core
 Signal pins                    M4 and M5               M4 and M5
 Supply pins                    M9                      M9
 Static drop, VDD / VSS         1.28% / 1.93%           0.94% / 0.90%
@@ -414,6 +432,15 @@ Setup at SS, hold at FF        +33.8 ps, +12.7 ps      +35.3 ps, +10.9 ps
 Power at TT on the workload    62.25 mW                62.53 mW
 (estimate)
 =============================  ======================  ======================
+
+The core is the floorplan's; its rows end 18.9 um short of the east edge,
+where the east bank and the weight macro reach it, so the sign-off's own
+utilization (82.34%) divides by the rows' bounding box. The skew comes from
+the registers behind the MLP's clock gates, whose subtrees span the split
+channels, and the tile banks lead the mean register arrival by 28.5 to
+34.3 ps at SS, 30.5 and 32.6 ps on average for the two gates (the
+derivative's run record, Clock tree: skew and SRAM lead). Neither touches a
+port budget: the port registers lie within 11.6 ps of the mean.
 
 The pins stay on the same edges and in the same order along each edge as in
 release 1.0 (north: ``clk``, ``rst_n``, the query and texel streams; south:

@@ -202,8 +202,10 @@ Clocks, reset and modes
 -----------------------
 
 There is one clock, ``clk``, named ``core_clk`` in the constraints. The
-modes are ``func`` (``scan_en`` held at 0, 889 ps) and ``shift`` (``scan_en``
-held at 1, 10 ns). Scan is full, with eight chains stitched by location
+modes are ``func`` (``scan_en`` held at 0, 889 ps) and ``shift`` (10 ns,
+``scan_en`` free with half the period outside; held at 1 up to release
+1.3, under which the timer left the registers behind the clock gates
+unclocked). Scan is full, with eight chains stitched by location
 after global placement.
 
 The reset is synchronous. ``rst_n`` passes two registers before it reaches
@@ -322,9 +324,10 @@ The plan that follows, part by part:
 - Sizing. The repair's price of speed is raised from the router's default
   to 20 in every stage that repairs (``repair_area_per_period``), with the
   ends within reach closed as well (``repair_close_reachable``). The flow
-  SDC gives ``scan_en`` the whole period: sign-off holds it by case analysis
-  in both modes, so its path to the SE pins is never timed there, and with
-  half the period it made the repair give up on the clock.
+  SDC gives ``scan_en`` the whole period: sign-off holds it at 0 in the
+  function mode, so its path to the SE pins is timed only in the shift mode
+  at 10 ns (from release 1.3.1; both modes held it up to release 1.3), and
+  with half the period it made the repair give up on the clock.
 - SRAM paths and their early clock. The SRAM clocks keep their 30 ps lead
   on the mean register arrival. In release 1.0 the worst SRAM input kept
   158.8 ps of setup at SS, so about 70 ps were left at 800 ps, and the plan

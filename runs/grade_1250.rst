@@ -46,8 +46,9 @@ geometry arithmetic behind::
 Diagnosis: the flow SDC leaves ``scan_en`` free so that the scan paths get
 hold repair, and the common file gives it half the period outside (400
 ps), so the 8,400-load ``scan_en`` tree was timed against the function
-clock. Sign-off holds ``scan_en`` by case analysis in both modes and never
-times that path. Fix: the grade's flow SDC gives ``scan_en`` the whole
+clock. Sign-off held ``scan_en`` by case analysis in both modes and never
+timed that path (up to release 1.3; from release 1.3.1 its shift mode times
+it at 10 ns). Fix: the grade's flow SDC gives ``scan_en`` the whole
 period as its maximum input delay budget (0 ps outside); its minimum stays
 0, so hold is still repaired on it. Placement then met: +5.5 ps
 (``tex_valid`` into ``u_tex_rx.v[5]``), +13.3 ps between registers.
