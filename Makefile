@@ -588,7 +588,7 @@ glitch: $(FLOW_DIR)/6_final.stamp
 # the summary and reports of the run that built it, and a checksum list. The
 # committed run records describe earlier runs, so only the ones that explain
 # a configuration (power, grade, ECO) go in, under records/.
-RELEASE := 1.3
+RELEASE := 1.3.1
 HANDOFF_REPORTS := model_correlation.txt shift_coverage_ss.txt shift_coverage_ff.txt scan_en_settle.txt
 HANDOFF_DIR := $(BUILD)/handoff/$(CONFIG)_$(RELEASE)
 handoff:
