@@ -34,6 +34,12 @@ shift, SS        217.48 ps         255.85 ps        520, all equal
 shift, FF        135.61 ps         159.21 ps        520, all equal
 ===============  ================  ===============  ======================
 
+Since release 1.3.1 the signed-off shift mode leaves ``scan_en`` free
+(Signed-off shift mode, below), and its reference register is the function
+mode's, with the same arrivals; ``scan_en`` is then compared as well, so
+522 port slacks are compared in shift mode (524 with ECO 1 and in the
+compact derivative).
+
 Output of ``make views`` on the layout of run ``signoff_pass``::
 
     HANDOFF SDC PASS hornbill_occ_func_ss.sdc: 520 port slacks at slow equal the signed-off ones
@@ -147,8 +153,9 @@ The fix is in ``scripts/write_handoff_sdc.py``: the shift-mode files keep
 every budget and drop ``set_case_analysis 1 [get_ports scan_en]``, so
 ``scan_en`` is timed with the other reset and scan inputs (5 ns outside)
 and the registers with either value of it. The signed-off constraints,
-which the sign-off reads, are unchanged, and so are the function-mode
-files. Every register and scan port is then timed, at both corners of all
+which the sign-off reads, were left unchanged in release 1.2.1, and so were
+the function-mode files; release 1.3.1 made the same change to the
+signed-off shift mode (below). Every register and scan port is then timed, at both corners of all
 four configurations::
 
     SHIFT COVERAGE PASS hornbill_occ_shift_ss.sdc at SS: 0 of 8449 registers untimed (0 without a clock, 0 with a data pin without a path), 0 of 17 scan ports untimed
@@ -196,11 +203,139 @@ rebuilt the views of all four configurations from a clean checkout, with
 these checks inside ``make views``, and gave the same counts and settle
 times.
 
+Signed-off shift mode (release 1.3.1)
+-------------------------------------
+
+Up to release 1.3 the shift-mode SDC files that the sign-off reads,
+``constraints/hornbill_occ_shift.sdc`` (``hornbill_occ``, the ECO
+configuration on it and the compact derivative) and
+``constraints/1250/hornbill_occ_1250_shift.sdc`` (the grade and its ECO),
+still held ``scan_en`` at 1 by case analysis. The count above was run on
+them unchanged, in the working folder on each configuration's release 1.3
+layout (run ``shift_signoff_1.3.1``, ``make shift_coverage_signoff``), and
+gave the same at SS and FF:
+
+==========================  =======================  ===============  ==============
+Configuration               Registers untimed        Scan ports       After: untimed
+                            before (without a        untimed before   of all
+                            clock, with a path
+                            missing)
+==========================  =======================  ===============  ==============
+``hornbill_occ``            3,333 of 8,449           ``scan_en``      0 of 8,449
+                            (3,081, 252)                              and 0 of 17
+``hornbill_occ_1250``       3,333 of 8,449           ``scan_en``,     0 of 8,449
+                            (3,081, 252)             ``scan_in[4]``   and 0 of 17
+``hornbill_occ_eco1``       3,333 of 8,456           ``scan_en``      0 of 8,456
+                            (3,081, 252)                              and 0 of 17
+``hornbill_occ_1250_eco1``  3,333 of 8,456           ``scan_en``,     0 of 8,456
+                            (3,081, 252)             ``scan_in[4]``   and 0 of 17
+``hornbill_occ_compact``    3,314 of 8,456           ``scan_en``      0 of 8,456
+                            (3,081, 233)                              and 0 of 17
+==========================  =======================  ===============  ==============
+
+The derivative's 233 flops with a path missing are another set than the
+others' 252 (the lists differ flop by flop): its chains are stitched by
+place in its own floorplan, so other clocked flops follow an unclocked one.
+
+Both files now leave ``scan_en`` free, as the hand-off files have done
+since release 1.2.1, and keep the budget that the common file gives it with
+the reset and the other scan inputs (half the 10 ns shift period outside the
+block). The other choice, holding only the scan flops' SE pins at 1, would
+also keep the clock gates' rising edge, but it leaves ``scan_en``'s own tree
+to the SE pins untimed, and the settle time below would then be the only
+figure for it. Free, ``scan_en``'s setup and hold into every SE pin are
+timed against that budget by the sign-off itself, and the settle figures
+stay for a tester that switches it faster. Each file says so in a comment.
+The after column above is the same count on the new files (``make
+shift_coverage_signoff``, run ``shift_signoff_1.3.1``)::
+
+    SHIFT COVERAGE PASS hornbill_occ_shift.sdc at SS: 0 of 8449 registers untimed (0 without a clock, 0 with a data pin without a path), 0 of 17 scan ports untimed
+    SHIFT COVERAGE PASS hornbill_occ_1250_shift.sdc at FF: 0 of 8456 registers untimed (0 without a clock, 0 with a data pin without a path), 0 of 17 scan ports untimed
+
+``make project_checks`` now runs ``shift_coverage_signoff`` on the
+signed-off shift-mode file at SS and FF, besides the count on the hand-off
+files inside ``make views``, and fails when a single register or scan port
+is untimed; ``make shift_coverage_cases`` shows it failing on the release
+1.2 file with ``scan_en`` held (above).
+
+The sign-off's timing checks (``signoff run --only timing``, working
+folder, run ``shift_signoff_1.3.1``) passed, 8 of 8, on all five layouts.
+Every function-mode item and every shift-mode hold item came out as before;
+the setup of shift mode, in ns, before (release 1.3's report) and after:
+
+==========================  ===============  ===============  ===============
+Configuration               SS               TT               FF
+==========================  ===============  ===============  ===============
+``hornbill_occ``            4.7273 → 4.6169  4.8106 → 4.7117  4.8520 → 4.7639
+``hornbill_occ_1250``       4.7227 → 4.4180  4.8081 → 4.5791  4.8539 → 4.6663
+``hornbill_occ_eco1``       4.7273 → 4.6167  4.8106 → 4.7116  4.8523 → 4.7641
+``hornbill_occ_1250_eco1``  4.7225 → 4.4176  4.8081 → 4.5793  4.8533 → 4.6657
+``hornbill_occ_compact``    4.7215 → 4.6293  4.8025 → 4.7173  4.8485 → 4.7665
+==========================  ===============  ===============  ===============
+
+Before, the worst shift setup path was a ``scan_in`` bit into a flop's SI
+pin; after, it is ``scan_en`` into a clock gate's SE pin everywhere
+(``u_mlp.u_lane_two_gate`` in ``hornbill_occ`` and its ECO at all three
+corners; in the grade and its ECO the sum-two gate at SS, the feature gate
+at TT and tile buffer 0's gate at FF; in the derivative the sum-one gate at
+SS and the sum-two gate at TT and FF). The shift hold, in ps at SS, TT and FF, is unchanged:
+34.6, 21.9, 12.7 (``hornbill_occ``); 35.5, 22.8, 15.0 (grade); 34.65,
+21.93, 12.65 (ECO 1); 31.7, 18.8, 12.2 (grade with ECO 1); 35.3, 22.0, 10.9
+(derivative). The output setup of shift mode is unchanged too (+4.711 ns at
+SS in ``hornbill_occ``). The sign-off now counts 44,976 timed endpoints in
+``hornbill_occ`` (45,013 with ECO 1 and in the derivative) against 36,536
+(36,566), and one exception where the held ``scan_en`` made two; its
+record (``runs/signoff.csv``) was renewed with these figures.
+
+``scan_en``'s own slacks in shift mode, from the same OpenSTA session as
+the port comparison, in ps (setup / hold):
+
+==========================  =================  =================
+Configuration               SS                 FF
+==========================  =================  =================
+``hornbill_occ``            4618.25 / 55.46    4765.69 / 37.99
+``hornbill_occ_1250``       4407.28 / 128.40   4664.15 / 72.05
+``hornbill_occ_eco1``       4617.61 / 54.89    4765.03 / 37.38
+``hornbill_occ_1250_eco1``  4408.06 / 128.63   4663.64 / 71.33
+``hornbill_occ_compact``    4629.17 / 42.30    4769.18 / 25.64
+==========================  =================  =================
+
+The hand-off shift-mode files follow from the signed-off ones. With
+``scan_en`` free on both sides the reference register is the function
+mode's (``hornbill_occ`` at SS: 217.61 / 257.64 ps against 217.48 /
+255.85 ps before), so the budgets moved by about 1.8 ps, and every port
+slack, ``scan_en``'s and the grade's ``scan_in[4]`` included, equals the
+signed-off one: 522 in shift mode (524 with ECO 1 and in the derivative),
+and no port is timed on one side only. ``scripts/check_handoff_sdc.py``
+therefore no longer accepts a scan port timed by the hand-off file alone,
+and its failing case times the held release 1.2 file as a hand-off SDC
+against the signed-off slacks::
+
+    FAIL max scan_en: timed in one set of constraints only (signed-off 4618.25, hand-off None)
+    FAIL min scan_en: timed in one set of constraints only (signed-off 55.46, hand-off None)
+    HANDOFF SDC FAIL shift_scan_en_held.sdc: 522 problems
+
+(the other 520 are the 1.8 ps of the old reference). The ten hand-off
+shift-mode files under ``constraints/handoff`` were written again by
+``make views``; the function-mode files, the timing models, LEF, netlist
+and SPEF are unchanged, since ``flow/views.tcl`` writes the models under
+its own SDC (``flow/views_sdc.tcl``). The model comparison and the
+``scan_en`` settle figures passed and came out as before.
+
+The layout flow does not read the mode SDC files: synthesis and every
+layout stage read the flow SDC (``constraints/hornbill_occ_flow.sdc``,
+``constraints/1250/hornbill_occ_1250_flow.sdc``). The stages list every
+file of the constraints folder among their inputs, so they run again, and
+release 1.3.1's ``make signoff`` (``runs/release.rst``) checks that each
+final DEF comes out byte for byte as released.
+
 scan_en settle time
 -------------------
 
-Both signed-off modes hold ``scan_en`` by case analysis, so no sign-off
-run has timed its tree to the 8,440 SE pins (8,447 with ECO 1).
+Up to release 1.3 both signed-off modes held ``scan_en`` by case analysis,
+so no sign-off run timed its tree to the 8,440 SE pins (8,447 with ECO 1);
+since release 1.3.1 the shift mode times it against its 5 ns budget (above),
+and the settle figures below stay for testers.
 ``scripts/scan_en_settle.tcl`` reads each configuration's views at one
 corner with the new shift-mode hand-off SDC, which leaves ``scan_en`` free
 and keeps the 5% derates, and takes one late and one early path to every SE

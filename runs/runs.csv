@@ -59,12 +59,18 @@ release_1.2.1,hornbill_occ_eco1,2026-12-24,signoff,33.8,0,12.7,0,0,20315,make si
 release_1.2.1,hornbill_occ_1250_eco1,2026-12-24,signoff,23.8,0,12.2,0,0,20611,make signoff from a clean checkout of 09c3830 (exit 0): SIGNOFF PASS with the release bars (32 passed; six tie faults caught); own checks pass; final DEF equal to release 1.2's; see release_1.2.1.rst
 ci_compact,hornbill_occ_compact,2026-12-24,5_detail_place,-,-,-,-,-,-,".ci/run in a clean clone of 4dc52d8: exit 0 in 863 s with the derivative's flow, early sign-off and floorplan check; see compact.rst"
 compact_package,hornbill_occ_compact,2026-12-24,signoff,35.3,0,10.9,0,0,20217,"working folder on merged main: same final DEF; SIGNOFF PASS with the release bars (30 passed); project checks pass; package built; see compact.rst"
-release_1.3,hornbill_occ,2026-12-24,signoff,40.1,0,12.7,0,0,20292,make signoff from a clean checkout of dc93d99 (exit 0 in 8214 s): SIGNOFF PASS with the release bars (30 passed); own checks pass; final DEF equal to release 1.2.1's; see release.rst
-release_1.3,hornbill_occ_1250,2026-12-24,signoff,46.7,0,15.0,0,0,20586,make signoff from a clean checkout of dc93d99 (exit 0 in 8214 s): SIGNOFF PASS with the release bars (30 passed); own checks pass; final DEF equal to release 1.2.1's; see release.rst
-release_1.3,hornbill_occ_eco1,2026-12-24,signoff,33.8,0,12.7,0,0,20315,make signoff from a clean checkout of dc93d99 (exit 0 in 8214 s): SIGNOFF PASS with the release bars (32 passed; six tie faults caught); own checks pass; final DEF equal to release 1.2.1's; see release.rst
-release_1.3,hornbill_occ_1250_eco1,2026-12-24,signoff,23.8,0,12.2,0,0,20611,make signoff from a clean checkout of dc93d99 (exit 0 in 8214 s): SIGNOFF PASS with the release bars (32 passed; six tie faults caught); own checks pass; final DEF equal to release 1.2.1's; see release.rst
-release_1.3,hornbill_occ_compact,2026-12-24,signoff,35.3,0,10.9,0,0,20217,make signoff from a clean checkout of dc93d99 (exit 0 in 8214 s): SIGNOFF PASS with the release bars (30 passed); own checks pass; final DEF equal to compact_signoff's; see release.rst
+release_1.3,hornbill_occ,2026-12-24,signoff,40.1,0,12.7,0,0,20292,make signoff from a clean checkout of dc93d99 (exit 0 in 8214 s): SIGNOFF PASS with the release bars (30 passed); own checks pass; final DEF equal to release 1.2.1's; see release_1.3.rst
+release_1.3,hornbill_occ_1250,2026-12-24,signoff,46.7,0,15.0,0,0,20586,make signoff from a clean checkout of dc93d99 (exit 0 in 8214 s): SIGNOFF PASS with the release bars (30 passed); own checks pass; final DEF equal to release 1.2.1's; see release_1.3.rst
+release_1.3,hornbill_occ_eco1,2026-12-24,signoff,33.8,0,12.7,0,0,20315,make signoff from a clean checkout of dc93d99 (exit 0 in 8214 s): SIGNOFF PASS with the release bars (32 passed; six tie faults caught); own checks pass; final DEF equal to release 1.2.1's; see release_1.3.rst
+release_1.3,hornbill_occ_1250_eco1,2026-12-24,signoff,23.8,0,12.2,0,0,20611,make signoff from a clean checkout of dc93d99 (exit 0 in 8214 s): SIGNOFF PASS with the release bars (32 passed; six tie faults caught); own checks pass; final DEF equal to release 1.2.1's; see release_1.3.rst
+release_1.3,hornbill_occ_compact,2026-12-24,signoff,35.3,0,10.9,0,0,20217,make signoff from a clean checkout of dc93d99 (exit 0 in 8214 s): SIGNOFF PASS with the release bars (30 passed); own checks pass; final DEF equal to compact_signoff's; see release_1.3.rst
 ci_1.3_serial,hornbill_occ_compact,2026-12-24,5_detail_place,-,-,-,-,-,-,".ci/run in a clean clone of dc93d99: exit 0 in 1146 s, the ECO function checks one after the other behind the grade's part; see compact.rst"
 ci_1.3,hornbill_occ_compact,2026-12-24,5_detail_place,-,-,-,-,-,-,".ci/run in a clean clone of e7302b6: exit 0 in 477 s with the parts side by side; see compact.rst"
 compact_equiv,hornbill_occ_compact,2026-12-24,5_detail_place,-,-,-,-,-,-,"make VARIANT=compact equiv_placed in the working folder on a placed netlist equal to the release run's: EQUIVALENT (exit 0) in 14 s; see compact.rst"
 ci_1.3_equiv,hornbill_occ_compact,2026-12-24,5_detail_place,-,-,-,-,-,-,".ci/run in a clean clone of f81bb86: exit 0 in 446 s with the derivative's equivalence proof in its part; see compact.rst"
+shift_signoff_1.3.1,hornbill_occ,2026-12-24,signoff (timing only),40.1,0,12.7,-,-,-,"signed-off shift mode with scan_en free, on release 1.3's layout: signoff --only timing 8 of 8 passed, shift setup +4616.9 ps at SS (+4727.3 before); shift coverage 0 of 8449 registers untimed at SS and FF (3333 before); see handoff_sdc.rst"
+shift_signoff_1.3.1,hornbill_occ_1250,2026-12-24,signoff (timing only),46.7,0,15.0,-,-,-,"as for hornbill_occ: shift setup +4418.0 ps at SS (+4722.7 before); coverage 0 of 8449 untimed (3333 and scan_in[4] before); see handoff_sdc.rst"
+shift_signoff_1.3.1,hornbill_occ_eco1,2026-12-24,signoff (timing only),33.8,0,12.7,-,-,-,"as for hornbill_occ: shift setup +4616.7 ps at SS (+4727.3 before); coverage 0 of 8456 untimed (3333 before); see handoff_sdc.rst"
+shift_signoff_1.3.1,hornbill_occ_1250_eco1,2026-12-24,signoff (timing only),23.8,0,12.2,-,-,-,"as for hornbill_occ: shift setup +4417.6 ps at SS (+4722.5 before); coverage 0 of 8456 untimed (3333 and scan_in[4] before); see handoff_sdc.rst"
+shift_signoff_1.3.1,hornbill_occ_compact,2026-12-24,signoff (timing only),35.3,0,10.9,-,-,-,"as for hornbill_occ: shift setup +4629.3 ps at SS (+4721.5 before); coverage 0 of 8456 untimed (3314 before); see handoff_sdc.rst"
+ci_1.3.1,hornbill_occ_compact,2026-12-24,5_detail_place,-,-,-,-,-,-,".ci/run in a clean clone of a9bd989, beside the release_1.3.1 run: exit 0 in 650 s"

@@ -88,7 +88,11 @@ Configuration               SLVT     Shift-mode   ``scan_en`` settle /       Mod
 ==========================  =======  ===========  =========================  ==================
 
 "0 untimed" is of 8,449 registers (8,456 with the tie flag) and 17 scan
-ports, at SS and FF. The derivative's models came within 0.56 ps of flat
+ports, at SS and FF, under the hand-off shift-mode files. The signed-off
+shift-mode files still held ``scan_en`` at 1 and were not counted here;
+counted in release 1.3.1, they left 3,333 registers untimed (3,314 in the
+derivative) until they were corrected (``runs/handoff_sdc.rst``, Signed-off
+shift mode). The derivative's models came within 0.56 ps of flat
 timing at every output and read up to 15.18 ps less slack at inputs
 (``qry_data[40]``, hold at SS). The power split matched the sign-off's
 totals (62.20, 68.57, 62.25, 68.63 and 62.53 mW, estimates).
@@ -124,7 +128,12 @@ The final utilization is the sign-off's figure for the routed layout; the
 70% of the derivative's name is the floorplan stage's count of the patched
 synthesis, as the specification's section on the derivative sets it
 (release 1.2.1's ``hornbill_occ`` reads 59.90% final at 56.0% at the
-floorplan). The project's own clock
+floorplan). Correction, release 1.3.1: the sign-off divides by its
+``core_area_um2``, the rows' bounding box, which is the whole core
+(33,878.5 um2) in release 1.0's outline but 24,552.6 um2 in the
+derivative, whose core is 27,078.6 um2. Over that core the derivative's
+routed cells, taps and macros fill 74.66%, so 82.34% and 59.90% are not
+alike (``runs/compact.rst``, Utilization: what each figure divides by). The project's own clock
 report gives 28.0 ps of skew at SS, the sign-off's report 27.1 ps.
 
 Against ``hornbill_occ_eco1`` (same function, release 1.0's outline): die
