@@ -74,3 +74,9 @@ shift_signoff_1.3.1,hornbill_occ_eco1,2026-12-24,signoff (timing only),33.8,0,12
 shift_signoff_1.3.1,hornbill_occ_1250_eco1,2026-12-24,signoff (timing only),23.8,0,12.2,-,-,-,"as for hornbill_occ: shift setup +4417.6 ps at SS (+4722.5 before); coverage 0 of 8456 untimed (3333 and scan_in[4] before); see handoff_sdc.rst"
 shift_signoff_1.3.1,hornbill_occ_compact,2026-12-24,signoff (timing only),35.3,0,10.9,-,-,-,"as for hornbill_occ: shift setup +4629.3 ps at SS (+4721.5 before); coverage 0 of 8456 untimed (3314 before); see handoff_sdc.rst"
 ci_1.3.1,hornbill_occ_compact,2026-12-24,5_detail_place,-,-,-,-,-,-,".ci/run in a clean clone of a9bd989, beside the release_1.3.1 run: exit 0 in 650 s"
+release_1.3.1_nospace,hornbill_occ_eco1,2026-12-24,signoff,33.8,0,12.7,0,0,-,"make signoff from a clean checkout of a9bd989: exit 2 after 4389 s, the disk full; hornbill_occ and hornbill_occ_1250 had passed, hornbill_occ_eco1's faults could not copy the project (31 passed, faults in error), the grade's ECO and the derivative stopped writing files; see release.rst"
+release_1.3.1,hornbill_occ,2026-12-24,signoff,40.1,0,12.7,0,0,20292,"make signoff from a clean checkout of a9bd989 (exit 0 in 7897 s): SIGNOFF PASS with the release bars (30 passed); own checks pass, shift coverage of the signed-off shift mode 0 untimed; final DEF equal to release 1.3's; see release.rst"
+release_1.3.1,hornbill_occ_1250,2026-12-24,signoff,46.7,0,15.0,0,0,20586,"make signoff from a clean checkout of a9bd989 (exit 0): SIGNOFF PASS with the release bars (30 passed); own checks pass, shift coverage 0 untimed; final DEF equal to release 1.3's; see release.rst"
+release_1.3.1,hornbill_occ_eco1,2026-12-24,signoff,33.8,0,12.7,0,0,20315,"make signoff from a clean checkout of a9bd989 (exit 0): SIGNOFF PASS with the release bars (32 passed, six tie faults caught); own checks pass, shift coverage 0 untimed; final DEF equal to release 1.3's; see release.rst"
+release_1.3.1,hornbill_occ_1250_eco1,2026-12-24,signoff,23.8,0,12.2,0,0,20611,"make signoff from a clean checkout of a9bd989 (exit 0): SIGNOFF PASS with the release bars (32 passed, six tie faults caught); own checks pass, shift coverage 0 untimed; final DEF equal to release 1.3's; see release.rst"
+release_1.3.1,hornbill_occ_compact,2026-12-24,signoff,35.3,0,10.9,0,0,20217,"make signoff from a clean checkout of a9bd989 (exit 0): SIGNOFF PASS with the release bars (30 passed); own checks pass, shift coverage 0 untimed; final DEF equal to release 1.3's; 82.34% over the rows' box, 74.66% over the floorplan's core; see release.rst"

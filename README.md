@@ -18,28 +18,74 @@ middle channel, and the weight memory sits in the south-east corner. The
 1.25 GHz grade ([picture](doc/layout_routed_1250.png)) has the same
 floorplan.
 
-## Release 1.3
+## Release 1.3.1
 
-Release 1.3 is commit dc93d99. It adds the compact derivative
-`hornbill_occ_compact` beside release 1.2.1's four configurations. `make
-signoff` from a clean checkout of that commit, with an empty build folder
-and an empty `HOME`, rebuilt all five configurations to the GDS and the
-hand-off views, ran each whole sign-off once with the release bars, the
-project's own checks, the power split and the SRAM input paths, packed each
-hand-off, and exited 0 after 137 minutes on 15 cores (run `release_1.3`,
-[runs/release.rst](runs/release.rst)). The four released final DEFs are
-equal byte for byte to release 1.2.1's, and the derivative's to the one its
-working-folder runs signed off. Earlier records:
+Release 1.3.1 is commit a9bd989. It keeps release 1.3's five
+configurations, their RTL, limits and layouts, and corrects three things
+that reading release 1.3 found. `make signoff` from a clean checkout of
+that commit, with an empty build folder and an empty `HOME`, rebuilt all
+five configurations to the GDS and the hand-off views, ran each whole
+sign-off once with the release bars, the project's own checks, the power
+split and the SRAM input paths, packed each hand-off, and exited 0 after
+132 minutes on 15 cores (run `release_1.3.1`,
+[runs/release.rst](runs/release.rst)). All five final DEFs are equal byte
+for byte to release 1.3's. Earlier records:
+[release 1.3](runs/release_1.3.rst),
 [release 1.2.1](runs/release_1.2.1.rst), [release 1.2](runs/release_1.2.rst),
 [release 1.1](runs/release_1.1.rst), [release 1.0](runs/release_1.0.rst).
 
 | Configuration | Status | Hand-off package |
 |---|---|---|
-| `hornbill_occ`, 1.125 GHz | **signed off**: SIGNOFF PASS with the release bars (30 passed), own checks pass | `build/handoff/hornbill_occ_1.3` |
-| `hornbill_occ_1250`, 1.25 GHz | **signed off**: SIGNOFF PASS with the release bars (30 passed), own checks pass | `build/1250/handoff/hornbill_occ_1250_1.3` |
-| `hornbill_occ_eco1`, 1.125 GHz with the tie flag | **signed off**: SIGNOFF PASS with the release bars (32 passed, six tie faults caught), own checks pass | `build/eco1/handoff/hornbill_occ_eco1_1.3` |
-| `hornbill_occ_1250_eco1`, 1.25 GHz with the tie flag | **signed off**: SIGNOFF PASS with the release bars (32 passed, six tie faults caught), own checks pass | `build/1250/eco1/handoff/hornbill_occ_1250_eco1_1.3` |
-| `hornbill_occ_compact`, 1.125 GHz with the tie flag, die 28,549.9 um2, 6,981.6 um2 (19.6%) less than release 1.0's | **signed off**: SIGNOFF PASS with the release bars (30 passed), own checks pass; setup +35.3 ps, hold +10.9 ps | `build/compact/handoff/hornbill_occ_compact_1.3` |
+| `hornbill_occ`, 1.125 GHz | **signed off**: SIGNOFF PASS with the release bars (30 passed), own checks pass | `build/handoff/hornbill_occ_1.3.1` |
+| `hornbill_occ_1250`, 1.25 GHz | **signed off**: SIGNOFF PASS with the release bars (30 passed), own checks pass | `build/1250/handoff/hornbill_occ_1250_1.3.1` |
+| `hornbill_occ_eco1`, 1.125 GHz with the tie flag | **signed off**: SIGNOFF PASS with the release bars (32 passed, six tie faults caught), own checks pass | `build/eco1/handoff/hornbill_occ_eco1_1.3.1` |
+| `hornbill_occ_1250_eco1`, 1.25 GHz with the tie flag | **signed off**: SIGNOFF PASS with the release bars (32 passed, six tie faults caught), own checks pass | `build/1250/eco1/handoff/hornbill_occ_1250_eco1_1.3.1` |
+| `hornbill_occ_compact`, 1.125 GHz with the tie flag, die 28,549.9 um2, 6,981.6 um2 (19.6%) less than release 1.0's | **signed off**: SIGNOFF PASS with the release bars (30 passed), own checks pass; setup +35.3 ps, hold +10.9 ps | `build/compact/handoff/hornbill_occ_compact_1.3.1` |
+
+Changed since release 1.3 (commit dc93d99, with its records up to
+5b53a24):
+
+- **Shift mode in the sign-off.** The signed-off shift-mode SDC files
+  (`constraints/hornbill_occ_shift.sdc`,
+  `constraints/1250/hornbill_occ_1250_shift.sdc`) no longer hold `scan_en`
+  at 1 by case analysis. Under it OpenSTA passed no rising edge through the
+  42 clock gates, and the project's shift coverage count found 3,333 of
+  8,449 registers (3,314 of 8,456 in the derivative) and `scan_en` untimed
+  at SS and FF, in the grade `scan_in[4]` too. With `scan_en` free and its
+  5 ns budget, the count finds 0 registers and 0 of 17 scan ports untimed
+  in all five configurations, and `make project_checks` runs it on the
+  signed-off constraints. The sign-off's shift-mode setup is now
+  `scan_en` into a clock gate's SE pin: +4.617 ns at SS in `hornbill_occ`
+  (+4.727 ns before), +4.418 ns in the grade (+4.723 ns); shift hold and
+  the function mode are unchanged. The hand-off shift-mode files follow
+  from the signed-off ones, and every port slack equals the signed-off one
+  (522 ports, 524 with ECO 1 and in the derivative). The layout flow does
+  not read these files ([runs/handoff_sdc.rst](runs/handoff_sdc.rst),
+  Signed-off shift mode).
+- **Utilization by what it divides by.** The sign-off's utilization
+  divides by its `core_area_um2`, the rows' bounding box, which in the
+  derivative leaves out the 18.9 um strip east of the last row where two
+  macros reach the core's edge. Each package's `SUMMARY.rst` now gives
+  that figure with its area and the routed utilization over the
+  floorplan's core: 82.34% over 24,552.6 um2 and 74.66% over 27,078.6 um2
+  in the derivative, 59.90% both ways in release 1.0's outline
+  ([runs/compact.rst](runs/compact.rst), Utilization: what each figure
+  divides by).
+- **The derivative's clock tree on record.** Its 28.0 ps register skew
+  comes from gated registers whose subtrees span the split channels (the
+  latest, bias word 11 of layer 1, at 256.5 ps) against a free flop of the
+  packet receiver at 228.5 ps; its SRAM lead of up to 34.3 ps against the
+  30 ps aim comes from the order of the tree script's steps, which sets the
+  aim from the register mean and then moves the tile-bank gates onto the
+  trunk, delaying every register by 8.1 ps. No setting misses the aim, so
+  the layout is unchanged ([runs/compact.rst](runs/compact.rst), Clock
+  tree: skew and SRAM lead). `scripts/clock_report.tcl` now names the
+  sinks that set the skew and the lead, with the tree above each.
+
+Release 1.3 (commit dc93d99) added the compact derivative beside release
+1.2.1's four configurations; its `make signoff` from a clean checkout
+exited 0 after 137 minutes (run `release_1.3`,
+[runs/release_1.3.rst](runs/release_1.3.rst)).
 
 Each package holds the GDS, LEF, SS and FF timing models, netlist, SPEF,
 the SDC of each mode and corner, the interface and integration notes, a
@@ -112,13 +158,16 @@ through the 2.83 um gap between the macros.
 | Figure (runs `compact_signoff` and `release_1.3`, same final DEF) | `hornbill_occ_eco1` | `hornbill_occ_compact` |
 |---|---|---|
 | Die | 35,531.5 um2 | 28,549.9 um2 (-19.6%) |
-| Utilization at floorplan | 56.0% | 70.1% |
+| Utilization at floorplan, synthesized cells and macros over the floorplan's core | 56.0% | 70.1% |
+| Utilization routed, cells, taps and macros over the floorplan's core | 59.90% of 33,878.5 um2 | 74.66% of 27,078.6 um2 |
+| Utilization routed by the sign-off, over its `core_area_um2` (the rows' bounding box) | 59.90% of 33,878.5 um2 | 82.34% of 24,552.6 um2 |
 | Setup at SS, hold at FF | +33.8 ps, +12.7 ps | +35.3 ps, +10.9 ps |
 | Cells of the final netlist | 50,318 | 49,207 |
 | SLVT share | 6.43% | 4.58% |
 | Power at TT (estimate) | 62.25 mW | 62.53 mW |
 | Static IR drop, VDD / VSS (estimate) | 1.28% / 1.93% | 0.94% / 0.90% |
-| Clock skew at SS | 21.6 ps | 28.0 ps |
+| Clock skew at the registers, SS (`scripts/clock_report.tcl`) | 21.6 ps | 28.0 ps: gated subtrees across the split channels |
+| SRAM clock lead on the register mean, SS (aim 30 ps; `scripts/clock_report.tcl`) | tile banks 11.6 to 17.6 ps, weight SRAM 29.7 ps (release 1.0's layout) | tile banks 28.5 to 34.3 ps, weight SRAM 27.7 ps: the tile gates load the trunk after the aim is set |
 
 Run `release_1.3`, from a clean checkout, rebuilt it to the same final DEF
 as the working folder and gave SIGNOFF PASS with the release bars (30
@@ -147,7 +196,7 @@ byte for byte and gave the same sign-off figures.
 |---|---|---|---|
 | Clock, function mode | 889 or 800 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty | setup +40.1 ps, TNS 0 | setup +46.7 ps, TNS 0 |
 | Hold | SS and FF, 8 ps uncertainty | +34.6 ps at SS, +12.7 ps at FF | +35.5 ps at SS, +15.0 ps at FF |
-| Scan shift mode | 100 MHz | register setup +4.7273 ns, output setup +4.711 ns at SS | register setup +4.7227 ns, output setup +4.7318 ns at SS |
+| Scan shift mode | 100 MHz | register setup +4.6169 ns (`scan_en` into a clock gate's SE pin), output setup +4.711 ns at SS, every register timed (run `shift_signoff_1.3.1`) | register setup +4.418 ns, output setup +4.7318 ns at SS, every register timed (run `shift_signoff_1.3.1`) |
 | Query interval | ceil(512/LANES) = 16 cycles at 32 lanes | 16 cycles | 16 cycles |
 | Workload length | at least 2,000 queries | 2,048 | 2,048 |
 | LANES | 24 to 32, nearest 50,000 placed cells | 32 (`runs/sizing.rst`) | 32 |
@@ -165,8 +214,11 @@ byte for byte and gave the same sign-off figures.
 
 The clock row gives the sign-off's `clock_skew_ns` and `port_skew_ns`
 figures. The scan shift row gives the sign-off's `setup/shift/SS` and
-`output_setup/shift/SS` items; release 1.0's README gave only the lower of
-the two (+4.71 ns). The two utilization figures count different things:
+`output_setup/shift/SS` items. Up to release 1.3 the signed-off shift mode
+held `scan_en` at 1 and the register setup read +4.7273 ns (+4.7227 ns in
+the grade), with 3,333 registers behind the clock gates untimed; release
+1.3.1 leaves `scan_en` free ([runs/handoff_sdc.rst](runs/handoff_sdc.rst),
+Signed-off shift mode). The two utilization figures count different things:
 the floorplan stage divides the synthesized cells and macros by the core
 area, and the floorplan check adds the tap cells.
 
@@ -179,7 +231,7 @@ Other figures:
 | Standard-cell leakage at TT | 0.059 mW | 0.095 mW, of which SLVT 0.080 mW | `make power_by_unit` |
 | Worst SRAM input, setup at SS and hold at FF | +158.8 ps, +14.4 ps (estimate) | +92.9 ps, +23.2 ps (estimate) | `make sram_paths` |
 | Lane glitch activity | 1.45 times the zero-delay toggles (accumulators 1.51), not in the power figure | not measured | `make glitch`, [runs/power.rst](runs/power.rst) |
-| Hand-off SDC | 520 port slacks in each mode and corner equal the signed-off constraints'; in shift mode `scan_en` is timed too, and every register and scan port is timed at SS and FF | 520 in function mode, 518 in shift mode, where `scan_en` and `scan_in[4]` are timed only by the hand-off files | `make views`, [runs/handoff_sdc.rst](runs/handoff_sdc.rst) (run `handoff_1.2.1`) |
+| Hand-off SDC | 520 port slacks in function mode and 522 in shift mode (`scan_en` included) equal the signed-off constraints'; every register and scan port is timed at SS and FF | the same: 520 and 522 | `make views`, [runs/handoff_sdc.rst](runs/handoff_sdc.rst) (run `shift_signoff_1.3.1`) |
 | `scan_en` settle and hold at its 8,440 SE pins, SS | 97.1 ps before a clock edge, 154.1 ps after one | 309.5 ps, 79.1 ps | `make scan_en_settle` (run `handoff_1.2.1`), integration notes, Test |
 | Timing models against flat timing, worst port | outputs within 0.8 ps; inputs up to 16.9 ps pessimistic | outputs within 0.6 ps; inputs up to 17.8 ps pessimistic | `make views` (run `handoff_1.2.1`) |
 
@@ -255,11 +307,6 @@ Left open or noted:
   The models' clock-to-output arcs hold no OCV derate and their checks do,
   so a top derates the block's cell delays and not its checks
   (integration notes, Views).
-- The sign-off's own shift mode holds `scan_en` at 1, under which OpenSTA
-  passes no rising edge through the clock gates; the sign-off times those
-  registers all the same. The hand-off shift-mode files leave `scan_en`
-  free, so a top timing the block flat in OpenSTA times every register and
-  scan port.
 - The sign-off command's DRC ran on 72 of its 360 windows. The flow's own
   `make lvs` was not used.
 - The four-state simulator warns "unique case: no item matches" in
@@ -291,7 +338,8 @@ the compact derivative's flow through detailed placement, equivalence
 proof of its placed netlist, early sign-off and floorplan check with its
 failing cases. Each part's output is shown
 when it ends; CI fails if any part failed. In a clean clone of commit
-f81bb86 it took 446 s (run `ci_1.3_equiv`).
+f81bb86 it took 446 s (run `ci_1.3_equiv`), and in one of a9bd989, beside a
+`make signoff` run, 650 s (run `ci_1.3.1`).
 
 Every target takes `GRADE=1250` to work on the 1.25 GHz grade in
 `build/1250`; without it a target works on the 1.125 GHz design in
