@@ -182,6 +182,12 @@ lanes lay furthest from the weight macro. Hold at FF binds on a scan path,
 Sign-off
 --------
 
+.. image:: ../doc/compact_layout.png
+   :alt: Routed layout of the compact derivative
+
+The routed derivative (``make VARIANT=compact picture_routed``) keeps
+release 1.0's data flow in the smaller die.
+
 ``compact_signoff``: whole sign-off of ``compact_route`` (``signoff run
 signoff/hornbill_occ_compact.toml``). The first run passed 29 checks and
 failed only ``record``, for want of the configuration's rows in
@@ -344,16 +350,16 @@ taps and macros (82.34% of 24,552.6 = 20,216.9 um2) fill 74.66%; the cells
 and macros alone, 7,306.2 + 12,791.9 um2, 74.2%. Its standard-cell area is
 below ``hornbill_occ_eco1``'s 7,393.2 um2.
 
-=============================================  ===============  ===============
+=============================================  ================  ===============
 Utilization (run ``release_1.3``)              ``hornbill_occ``  Derivative
-=============================================  ===============  ===============
-At the floorplan: synthesized cells and        56.0%            70.1%
+=============================================  ================  ===============
+At the floorplan: synthesized cells and        56.0%             70.1%
 macros over the floorplan's core
-Routed: cells, taps and macros over the        59.90%           74.66%
+Routed: cells, taps and macros over the        59.90%            74.66%
 floorplan's core
-Routed: the sign-off's ``utilisation_pct``,    59.90%           82.34%
+Routed: the sign-off's ``utilisation_pct``,    59.90%            82.34%
 over the rows' bounding box
-=============================================  ===============  ===============
+=============================================  ================  ===============
 
 From release 1.3.1 each package's ``SUMMARY.rst`` gives the sign-off's
 figure and its ``core_area_um2`` beside the floorplan's core (the die less
@@ -378,9 +384,9 @@ Registers behind a clock gate (3,073)   231.3 to 249.3 ps     231.6 to 256.5 ps
 Earliest register                       ``u_res_tx``          ``u_pkt_rx``
                                         result skid at        ``bias_wr_data`` at
                                         (151, 20), 6 levels   (178, 105), 6 levels
-Latest register                         ``u_mlp.hidden_q`` at  bias word 11 of
-                                        (110, 24), 7 levels   layer 1 at (132, 62),
-                                                              7 levels
+Latest register                         ``u_mlp.hidden_q``    bias word 11 of
+                                        at (110, 24),         layer 1 at (132, 62),
+                                        7 levels              7 levels
 ======================================  ====================  ====================
 
 The latest registers sit behind the MLP's clock gates in both layouts. The

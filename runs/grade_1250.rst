@@ -107,6 +107,12 @@ routed 4,528 nets again with 0 violations (flow: setup +35.1 ps, hold
 The signed-off grade
 --------------------
 
+.. image:: ../doc/layout_routed_1250.png
+   :alt: Routed layout of the 1.25 GHz grade
+
+The routed grade (``make GRADE=1250 picture_routed``) has release 1.0's
+floorplan, macro places and pins.
+
 Whole sign-off of run ``grade_signoff`` (``signoff run
 signoff/hornbill_occ_1250.toml``)::
 

@@ -86,16 +86,16 @@ Each configuration's one run with the release bars::
 
 Timing, from the same runs, in ps:
 
-==========================  =========  ========  ==========  ==========  ========  ======================
-Configuration               Setup, SS  Hold, FF  Shift       Shift       Power at  Timed endpoints,
-                            (func)     (all)     setup, SS   hold, SS    TT (est.) exceptions
-==========================  =========  ========  ==========  ==========  ========  ======================
-``hornbill_occ``            +40.1      +12.7     +4,616.9    +34.6       62.20 mW  44,976, 1
-``hornbill_occ_1250``       +46.7      +15.0     +4,418.0    +35.5       68.57 mW  44,976, 1
-``hornbill_occ_eco1``       +33.8      +12.7     +4,616.7    +34.7       62.25 mW  45,013, 1
-``hornbill_occ_1250_eco1``  +23.8      +12.2     +4,417.6    +31.7       68.63 mW  45,013, 1
-``hornbill_occ_compact``    +35.3      +10.9     +4,629.3    +35.3       62.53 mW  45,013, 1
-==========================  =========  ========  ==========  ==========  ========  ======================
+==========================  =========  ========  ==========  ==========  =========  ======================
+Configuration               Setup, SS  Hold, FF  Shift       Shift       Power at   Timed endpoints,
+                            (func)     (all)     setup, SS   hold, SS    TT (est.)  exceptions
+==========================  =========  ========  ==========  ==========  =========  ======================
+``hornbill_occ``            +40.1      +12.7     +4,616.9    +34.6       62.20 mW   44,976, 1
+``hornbill_occ_1250``       +46.7      +15.0     +4,418.0    +35.5       68.57 mW   44,976, 1
+``hornbill_occ_eco1``       +33.8      +12.7     +4,616.7    +34.7       62.25 mW   45,013, 1
+``hornbill_occ_1250_eco1``  +23.8      +12.2     +4,417.6    +31.7       68.63 mW   45,013, 1
+``hornbill_occ_compact``    +35.3      +10.9     +4,629.3    +35.3       62.53 mW   45,013, 1
+==========================  =========  ========  ==========  ==========  =========  ======================
 
 The shift-mode setup is now ``scan_en`` into a clock gate's SE pin in every
 configuration; before, with ``scan_en`` held, it was a ``scan_in`` bit into
@@ -192,6 +192,42 @@ routed cells, taps and macros fill 74.66%. In ``hornbill_occ``'s summary
 both read 59.90% over 33,878.5 um2. The derivative's clock report gives
 28.0 ps of register skew at SS and SRAM clocks up to 34.3 ps ahead of the
 mean, as in release 1.3; the cause is in ``runs/compact.rst``.
+
+Figures by configuration
+------------------------
+
+These figures were read from the same run's reports: the sign-off report
+of each configuration (hold, shift output setup, port registers, drop,
+coverage, mutants and the ``rtl`` check's note), its ``SUMMARY.rst``
+(register skew, placed cells), the clock report, the floorplan stage's log
+and the floorplan check, the scan shift check, ``make sram_paths`` and the
+views' model correlation. The columns name the configurations after the
+``hornbill_occ`` prefix. The ECO configurations keep their base's
+floorplan and have no floorplan stage of their own. The model figures are
+the largest differences of model slack less flat slack, in ps, over both
+modes and corners. The RTL figures count the ``rtl`` check's compare
+points that rest on 20,000 random cycles instead of a proof.
+
+=====================================  ================  =============  =============  ==============  =============
+Figure                                 ``hornbill_occ``  ``_1250``      ``_eco1``      ``_1250_eco1``  ``_compact``
+=====================================  ================  =============  =============  ==============  =============
+Hold at SS, function mode              +34.6 ps          +35.5 ps       +34.7 ps       +31.7 ps        +35.3 ps
+Shift output setup at SS               +4,711.0 ps       +4,731.8 ps    +4,711.1 ps    +4,731.9 ps     +4,716.3 ps
+Clock skew at the registers, sign-off  22.6 ps           17.5 ps        22.4 ps        17.2 ps         27.1 ps
+Clock skew at SS, clock report         21.6 ps           16.8 ps        21.5 ps        16.8 ps         28.0 ps
+Port registers off the mean, func      11.3 ps           8.1 ps         11.3 ps        8.1 ps          10.6 ps
+Largest SRAM clock lead at SS          29.7 ps           27.6 ps        29.6 ps        27.7 ps         34.3 ps
+Placed cells                           50,111            54,135         50,318         54,372          49,207
+Utilization at floorplan, stage        56.0%             56.3%          -              -               70.1%
+Utilization at floorplan, check        56.4%             56.6%          56.4%          56.6%           70.5%
+Scan chain lengths (flops)             1049 to 1050      1049 to 1050   1049 to 1054   1049 to 1055    1050 to 1051
+Static drop, VDD / VSS (estimate)      1.28 / 1.93%      1.73 / 2.29%   1.28 / 1.93%   1.73 / 2.29%    0.94 / 0.90%
+Lines, branches covered                100%, 99.6%       100%, 99.6%    100%, 99.6%    100%, 99.6%     100%, 99.6%
+Mutants caught, all and control        30/30, 19/20      30/30, 19/20   30/30, 19/20   30/30, 19/20    30/30, 19/20
+SRAM setup SS, hold FF, ps (est.)      +158.8, +14.4     +92.9, +23.2   +157.7, +14.4  +92.9, +23.2    +119.5, +16.3
+Models less flat, inputs, outputs, ps  -16.94, -0.79     -17.83, -0.59  -16.94, -0.78  -17.83, -0.59   -15.18, -0.55
+RTL points on random cycles            663 of 26,657     664 of 26,657  663 of 26,678  663 of 26,678   664 of 26,678
+=====================================  ================  =============  =============  ==============  =============
 
 What changed since release 1.3
 ------------------------------
