@@ -153,8 +153,11 @@ exact edges given in the Reset section of the interface document.
 Result latency
 --------------
 
-With ``res_ready`` held high and no WEIGHT, BIAS or SHIFT packet in flight,
-a query's result is offered 63 to 127 cycles after the query's transfer.
+Under the conditions of the interface document's Latency section
+(``res_ready`` held high, no WEIGHT, BIAS or SHIFT packet in flight, the
+query's tile set closed, and no packet ahead of the query waiting for a
+tile set or for room in the geometry queue), a query's result is offered
+63 to 127 cycles after the query's transfer.
 Into an empty block it takes exactly 64 cycles. In a sustained stream,
 where the block holds ``qry_ready`` low between queries, it settles at
 exactly 127 cycles with one result every 16 cycles, so eight queries are in

@@ -38,10 +38,11 @@ Port             Dir  Width  Meaning
 
 All three streams use the same handshake. A transfer takes place at a rising
 edge of ``clk`` at which both valid and ready are high. The block's ready
-outputs may fall without a transfer, and the host may drop its valid without
-a transfer. Once ``res_valid`` is high it stays high, with ``res_data``
-unchanged, until the result is taken, unless a reset starts. ``res_data`` is
-zero after reset and keeps the last result offered while ``res_valid`` is low.
+outputs may fall without a transfer, and the host may drop its valid or
+change its data without a transfer. Once ``res_valid`` is high it stays
+high, with ``res_data`` unchanged, until the result is taken, unless a reset
+starts. While ``res_valid`` is low, ``res_data`` keeps the last result
+offered, except from a reset until the first result after it (Reset).
 
 Query stream packets
 --------------------
@@ -67,7 +68,9 @@ Plane 0 (top) is sampled at (x, y), plane 1 (front) at (x, z) and plane 2
 and its extent ``U_p``, its second ``b`` and ``V_p``.
 
 Packets are handled strictly in arrival order. A packet that has to wait
-holds ``qry_ready`` low, and every later packet waits behind it.
+is still taken. The port takes one more packet behind it and then holds
+``qry_ready`` low until the waiting packet has been handled, and every
+later packet waits. ``qry_ready`` is low only then.
 
 ============  ==================================================================
 Packet        Waits until
@@ -117,16 +120,17 @@ row by row (``v`` from 0 to ``V_p - 1``) and within a row by ``u`` from 0 to
 ``U_p - 1``. The set is closed by ``tex_last`` on its last texel, whatever
 the count. Texels past ``U_0 V_0 + U_1 V_1 + U_2 V_2`` are discarded, and
 words that a short set does not reach keep their old contents. A query
-that reads a bank word never written since power-up, or a weight row never
-written, still returns a result in its turn, but its class and logit are
-undefined.
+that reads a bank word never written since power-up (a corner of weight 0
+counts as read), or a weight row never written, still returns a result in
+its turn, but its class and logit are undefined.
 
 The loader fills the two tile buffers alternately, buffer 0 first after
 reset. At the first texel of a set it takes the oldest entry of the
-geometry queue, and it holds ``tex_ready`` low while that queue is empty or
-while the next buffer is not free. Once the first texel of a set is taken,
-``tex_ready`` stays high until the texel with ``tex_last`` is taken. A buffer is free after reset and after a
-TILE packet has released it as described above.
+geometry queue. Outside a set it holds ``tex_ready`` low while that queue
+is empty or while the next buffer is not free, and high otherwise. Once the
+first texel of a set is taken, ``tex_ready`` stays high until the texel
+with ``tex_last`` is taken. A buffer is free after reset and after a TILE
+packet has released it as described above.
 
 The host sends the GEOMETRY packet of set ``n`` after the TILE packet that
 starts set ``n - 1`` and before the TILE packet that starts set ``n``. Set 0
@@ -267,8 +271,8 @@ buffer still have reads pending        closed set. The buffer goes back to the
                                        so they read the old set.
 TILE before the current set has        The TILE waits until the set is closed, so
 closed (an empty set, or texels late)  a set without queries still takes its turn.
-Two TILE packets in a row              The second waits until the other buffer
-                                       holds a closed set.
+Two TILE packets with no QUERY         The second waits until the other buffer
+between them                           holds a closed set.
 WEIGHT, BIAS or SHIFT with queries     The packet waits until the earlier queries
 in flight                              have left the MLP.
 GEOMETRY against the texel stream      A set takes the oldest queued GEOMETRY at
@@ -289,19 +293,25 @@ Throughput
 With queries and texels streaming and ``res_ready`` high, the block returns
 one result every ``T`` cycles (16 at 32 lanes). Tile loads into the idle
 buffer are hidden behind queries to the other one. A WEIGHT, BIAS or SHIFT
-packet drains the MLP, which costs the pipeline's latency once. With no
-query in flight, WEIGHT, BIAS and SHIFT packets are taken at one a cycle.
+packet drains the MLP, which costs the pipeline's latency once. Under the
+Latency section's other conditions, the first query after such a packet is
+offered its result no later than 64 cycles after its own transfer or after
+the previous result's offer, whichever is later. With no query in flight,
+WEIGHT, BIAS and SHIFT packets are taken at one a cycle.
 
 Latency
 -------
 
 Latency is counted in rising edges, from the edge at which a QUERY packet is
 transferred to the first edge at which its result is offered (``res_valid``
-high). With ``res_ready`` high the result is transferred at that edge. The
-figures below are for 32 lanes. They hold with ``res_ready`` high, with no
-WEIGHT, BIAS or SHIFT packet in flight, with the query's tile set closed,
-and with no packet ahead of the query waiting for a tile set or for room in
-the geometry queue.
+high). With ``res_ready`` high the result is transferred at that edge. A
+query is in flight from its transfer until its result is offered, and a
+WEIGHT, BIAS or SHIFT packet from its transfer until the result of the
+query before it has been offered. The figures below are for 32 lanes. They
+hold with ``res_ready`` high, with no WEIGHT, BIAS or SHIFT packet in
+flight, with the query's tile set closed (from the edge after its
+``tex_last`` transfer), and with no packet ahead of the query waiting for a
+tile set or for room in the geometry queue.
 
 A query that finds the block empty is offered its result exactly 64 cycles
 after its transfer. That is the depth of the pipeline:
@@ -377,9 +387,12 @@ Reset
 the logic is in reset from just after edge ``a + 1`` to just after edge
 ``b + 2``, and its registers are cleared at edges ``a + 2`` to ``b + 2``.
 In that interval ``qry_ready``, ``tex_ready`` and ``res_valid`` are low.
-Transfers at edges ``a`` and ``a + 1`` still take place and their contents
-are then lost. The first transfer after reset can take place at edge
-``b + 3``.
+``res_data`` may show a result at edge ``a + 2`` that is never offered, and
+it is zero from edge ``a + 3`` until the first result after the reset.
+Transfers at edges ``a`` and ``a + 1`` still take place. A texel taken there
+is still written to its bank word, and the contents of the other transfers
+are lost. ``qry_ready`` is high from edge ``b + 3``, so the first packet
+after reset can be taken there.
 
 The minimum reset length is one rising edge with ``rst_n`` low. Every clock
 gate is forced open while the logic is in reset, so a single cycle of

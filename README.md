@@ -68,12 +68,14 @@ hold rows.
 | `scan_en` settle and hold at its SE pins, SS (`make scan_en_settle`) | 97.1, 154.1 ps | 309.5, 79.1 ps | 97.1, 154.2 ps | 309.6, 79.9 ps | 83.4, 170.0 ps |
 | Timing models less flat timing, worst input and output (`make views`) | -16.94, -0.79 ps | -17.83, -0.59 ps | -16.94, -0.78 ps | -17.83, -0.59 ps | -15.18, -0.55 ps |
 
-With `res_ready` high and no configuration in flight, a result comes 64
-cycles after its query into an empty block, 63 to 127 cycles in all, and
-127 cycles in a sustained stream (interface document, Latency). The bench
-checks it. Power and the IR drop rest on the macros' typical-only Liberty
-views and their fixed powers, and the SRAM timing on the typical view with
-a 10% derate, so those figures are estimates
+Under the conditions of the interface document's Latency section
+(`res_ready` high, no WEIGHT, BIAS or SHIFT packet in flight, the query's
+tile set closed, and no packet ahead of it waiting for a tile set or for
+room in the geometry queue), a result comes 64 cycles after its query into
+an empty block, 63 to 127 cycles in all, and 127 cycles in a sustained
+stream. The bench checks it. Power and the IR drop rest on the macros'
+typical-only Liberty views and their fixed powers, and the SRAM timing on
+the typical view with a 10% derate, so those figures are estimates
 ([runs/power.rst](runs/power.rst)).
 
 ## Configurations
