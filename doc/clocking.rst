@@ -69,8 +69,10 @@ that gap with no buffer on the input, and hold repair buffers the rest in
 the channels beside the banks. The lead shrinks to roughly half at the fast
 corner, where the whole tree is faster. The tile banks' lead depends on
 where the builder put their gate, because the gate moves in whole levels
-and only while its enables keep their margin. On the current layout the two
-gates landed 9 and 15 ps later than the aim.
+and only while its enables keep their margin. On the released layout the
+banks of buffer 0 lead the mean by 12.8 to 17.6 ps and those of buffer 1 by
+11.6 to 17.6 ps at the slow corner (Measured tree), 12.4 to 18.4 ps short
+of the aim.
 
 The lead comes out of the paths into the SRAMs. The longest of them takes
 about 615 ps at the slow corner, so with the SRAM's 50 ps setup, 27 ps of
@@ -122,19 +124,25 @@ Measured tree
 -------------
 
 These figures come from ``scripts/clock_report.tcl`` on the routed and
-extracted layout (stage ``6_final``).
+extracted layout of release 1.3.1 (stage ``6_final``, whose DEF equals the
+release's byte for byte), as run ``docs_1.3.1`` wrote it to
+``build/flow/reports/6_final_clock.rpt``.
 
-=====================================  ===========  ===========
-Figure                                 Slow corner  Fast corner
-=====================================  ===========  ===========
-Insertion delay, least to largest      225-245 ps   133-151 ps
-Mean insertion delay                   233.8 ps     142.8 ps
-Register skew                          20.0 ps      17.3 ps
-Farthest port register from the mean   5.9 ps       2.8 ps
-Tile banks against the mean            -22..-28 ps  -10..-14 ps
-Weight SRAM against the mean           -31.9 ps     -20.3 ps
-=====================================  ===========  ===========
+=====================================  ================  ==============
+Figure                                 Slow corner       Fast corner
+=====================================  ================  ==============
+Insertion delay, least to largest      227.7-249.3 ps    135.8-155.9 ps
+Mean insertion delay                   237.7 ps          146.4 ps
+Register skew                          21.6 ps           20.1 ps
+Farthest port register from the mean   10.0 ps           9.5 ps
+Tile banks against the mean            -11.6..-17.6 ps   -3.8..-6.3 ps
+Weight SRAM against the mean           -29.7 ps          -19.1 ps
+=====================================  ================  ==============
 
-The largest clock slew at a register or SRAM pin is 45.6 ps at the slow
-corner, and none of the 481 port registers lies more than 6 ps from the mean
-at either corner.
+The SRAM rows rest on the SRAMs' typical-only views and are estimates. The
+largest clock slew at a register or SRAM pin is 44.4 ps, the largest over
+the corners, and none of the 481 port registers lies more than 10.0 ps from
+the mean at either corner. The sign-off's clock check, with its own
+extraction and count of 496 port registers, finds the farthest 9.9 ps from
+the mean at SS and 11.3 ps at FF in function mode, against its limit of
+44.45 ps, so a top should budget the block's port registers at 11.3 ps.
