@@ -80,3 +80,8 @@ release_1.3.1,hornbill_occ_1250,2026-12-24,signoff,46.7,0,15.0,0,0,20586,"make s
 release_1.3.1,hornbill_occ_eco1,2026-12-24,signoff,33.8,0,12.7,0,0,20315,"make signoff from a clean checkout of a9bd989 (exit 0): SIGNOFF PASS with the release bars (32 passed, six tie faults caught); own checks pass, shift coverage 0 untimed; final DEF equal to release 1.3's; see release.rst"
 release_1.3.1,hornbill_occ_1250_eco1,2026-12-24,signoff,23.8,0,12.2,0,0,20611,"make signoff from a clean checkout of a9bd989 (exit 0): SIGNOFF PASS with the release bars (32 passed, six tie faults caught); own checks pass, shift coverage 0 untimed; final DEF equal to release 1.3's; see release.rst"
 release_1.3.1,hornbill_occ_compact,2026-12-24,signoff,35.3,0,10.9,0,0,20217,"make signoff from a clean checkout of a9bd989 (exit 0): SIGNOFF PASS with the release bars (30 passed); own checks pass, shift coverage 0 untimed; final DEF equal to release 1.3's; 82.34% over the rows' box, 74.66% over the floorplan's core; see release.rst"
+docs_1.3.1,hornbill_occ,2026-12-25,signoff,40.1,0,12.7,0,0,20292,"make signoff from a clean checkout of b72d040 (exit 0 in 12225 s): SIGNOFF PASS with the release bars (30 passed); own checks pass; final DEF equal to release 1.3.1's; see docs_1.3.1.rst"
+docs_1.3.1,hornbill_occ_1250,2026-12-25,signoff,46.7,0,15.0,0,0,20586,"make signoff from a clean checkout of b72d040 (exit 0): SIGNOFF PASS with the release bars (30 passed); own checks pass; every stage ran after the flow SDC's comment changed, final DEF equal to release 1.3.1's; see docs_1.3.1.rst"
+docs_1.3.1,hornbill_occ_eco1,2026-12-25,signoff,33.8,0,12.7,0,0,20315,"make signoff from a clean checkout of b72d040 (exit 0): SIGNOFF PASS with the release bars (32 passed); own checks pass; final DEF equal to release 1.3.1's; see docs_1.3.1.rst"
+docs_1.3.1,hornbill_occ_1250_eco1,2026-12-25,signoff,23.8,0,12.2,0,0,20611,"make signoff from a clean checkout of b72d040 (exit 0): SIGNOFF PASS with the release bars (32 passed); own checks pass; final DEF equal to release 1.3.1's; see docs_1.3.1.rst"
+docs_1.3.1,hornbill_occ_compact,2026-12-25,signoff,35.3,0,10.9,0,0,20217,"make signoff from a clean checkout of b72d040 (exit 0): SIGNOFF PASS with the release bars (30 passed); own checks pass; final DEF equal to release 1.3.1's; see docs_1.3.1.rst"
