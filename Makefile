@@ -94,18 +94,23 @@ all: place
 SIGNOFF_CONFIG := $(ROOT)/signoff/$(CONFIG).toml
 SIGNOFF_OUT := $(BUILD)/signoff
 
-# The 1.125 GHz design's function checks need only the sources, so they run
-# beside its synthesis, flow, equivalence proof, early sign-off and
-# floorplan check. Then, after the patched sources are made once, four parts
-# run side by side: the speed grade's (its flow through detailed placement,
-# the equivalence of its placed netlist and its early sign-off), the
-# function checks on the patched sources for each ECO configuration (and the
-# patched model's tests), and the compact derivative's (its flow through
-# detailed placement, the equivalence of its placed netlist, its early
-# sign-off and its floorplan check with the failing cases). The derivative reads the same patched RTL and bench as the
-# ECO configurations, whose function checks therefore serve it too. Each
-# part's output is kept in its own log and shown when it ends; every part
-# runs even when another fails, and CI fails if any of them did.
+# The function checks need only the sources. After the patched sources are
+# made once, the 1.125 GHz design's function checks and those of the
+# grade's ECO configuration run beside the 1.125 GHz design's synthesis,
+# flow, equivalence proof, early sign-off and floorplan check. When that
+# flow ends, three parts start side by side: the speed grade's (its flow
+# through detailed placement, the equivalence of its placed netlist and its
+# early sign-off), the function checks of the 1.125 GHz design's ECO
+# configuration (with the patched model's tests), and the compact
+# derivative's (its flow through detailed placement, the equivalence of its
+# placed netlist, its early sign-off and its floorplan check with the
+# failing cases). The derivative reads the same patched RTL and bench as the
+# ECO configurations, whose function checks therefore serve it too. Two of
+# the three function checks, each about six cores busy, run in each half,
+# so that the machine is not oversubscribed at the moments when the
+# sign-off command starts a dozen bench processes at once. Each part's
+# output is kept in its own log and shown when it ends; every part runs
+# even when another fails, and CI fails if any of them did.
 CI_LOGS := $(ROOT)/build/ci_logs
 ci_part = ( $(MAKE) -f $(ROOT)/Makefile $(2) > $(CI_LOGS)/$(1).log 2>&1 || { echo "$(1): failed" >> $(CI_LOGS)/$(1).log; exit 1; } )
 ci: model_tests
@@ -113,13 +118,12 @@ ci: model_tests
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS); \
 	status=0; \
 	$(call ci_part,function,signoff_function) & function=$$!; \
+	$(call ci_part,eco1_1250_function,GRADE=1250 ECO=eco1 signoff_function) & eco1_1250=$$!; \
 	$(MAKE) -f $(ROOT)/Makefile place equiv_placed signoff_early check_floorplan check_floorplan_cases || status=1; \
-	wait $$function || status=1; cat $(CI_LOGS)/function.log; \
 	$(call ci_part,compact,VARIANT=compact place equiv_placed signoff_early check_floorplan check_floorplan_cases) & compact=$$!; \
 	$(call ci_part,grade,GRADE=1250 place equiv_placed signoff_early) & grade=$$!; \
-	$(call ci_part,eco1_1250_function,GRADE=1250 ECO=eco1 signoff_function) & eco1_1250=$$!; \
 	$(MAKE) -f $(ROOT)/Makefile ECO=eco1 eco_model_tests signoff_function || status=1; \
-	for part in grade:$$grade eco1_1250_function:$$eco1_1250 compact:$$compact; do \
+	for part in function:$$function eco1_1250_function:$$eco1_1250 grade:$$grade compact:$$compact; do \
 	  wait $${part#*:} || status=1; cat $(CI_LOGS)/$${part%%:*}.log; \
 	done; \
 	echo "ci: exit $$status"; exit $$status
