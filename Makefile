@@ -106,9 +106,8 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # placed netlist, its early sign-off and its floorplan check with the
 # failing cases). The derivative reads the same patched RTL and bench as the
 # ECO configurations, whose function checks therefore serve it too. Two of
-# the three function checks, each about six cores busy, run in each half,
-# so that the machine is not oversubscribed at the moments when the
-# sign-off command starts a dozen bench processes at once. Each part's
+# the three function checks, each keeping about six cores busy, run in each
+# half, which spreads the load between the halves. Each part's
 # output is kept in its own log and shown when it ends; every part runs
 # even when another fails, and CI fails if any of them did.
 CI_LOGS := $(ROOT)/build/ci_logs

@@ -331,6 +331,53 @@ in a second trial for the 1.125 GHz function checks, ``make ci`` printed
 With the derivative's equivalence proof added to its part, ``.ci/run`` in a
 clean clone of commit f81bb86 (run ``ci_1.3_equiv``) exited 0 in 446 s.
 
+CI's run of commit 4c01083 exited 2 after 719 s. Every part but one
+passed; the function checks of ``hornbill_occ_1250_eco1`` ended::
+
+    ERROR mutants      0 of 1 items passed, 306 s
+            error run: the bench did not start: prlimit: failed to execute
+            .../build/1250/eco1/signoff/function/mutants/bench0/test=reset,seed=7.sh:
+            Text file busy
+
+The sign-off command writes that script and starts it itself. Its bench
+and mutants checks start about a dozen such scripts within one or two
+seconds (the ``.log.cmd`` times in its folders), and "Text file busy" means
+that some process still held the script open for writing when it was
+started. The project's files play no part in it, and nothing was changed
+in any check. In the old order the 1.125 GHz design's function checks ran
+beside its flow, and then both ECO configurations' function checks beside
+the grade's and the derivative's flows. Sampled every 5 s in a clean clone
+of 4c01083 on an otherwise idle machine (run ``ci_before_order``, exit 0,
+about 860 s from start to the last part's log; the run's own timer was
+lost), the one-minute load average had a mean of 8.0 and a peak of 11.7 in
+the first half, and a mean of 21.0 and a peak of 28.8 in the second, with
+up to 37 runnable tasks on 15 cores while both ECO configurations' mutants
+checks ran their benches. At the second the benches were started
+(09:28:52 and 09:28:55 by their ``.log.cmd`` files) 8 to 10 tasks were
+runnable. One function run alone (``make ECO=eco1 signoff_function``) took
+363 s and kept a load of about 6.
+
+CI now starts the grade's ECO configuration's function checks beside the
+1.125 GHz design's at the beginning, and the 1.125 GHz ECO configuration's
+beside the grade's and the derivative's flows once the 1.125 GHz flow has
+ended. In a clean clone of commit b9205fe (run ``ci_order``) ``.ci/run``
+exited 0 in 666 s. The load average had a mean of 14.3 and a peak of 25.0
+(34 runnable tasks) in the first half, where both function runs started
+their benches 9 s apart, and a mean of 13.1 and a peak of 16.2 in the
+second. The new order is faster and spreads the load, but its peak is only
+a little lower, and neither run met the race, so whether it makes the race
+rarer is not known; the race lies in the sign-off command, and a run that
+meets it still fails. With ``MAKE`` set to a command that fails for one
+part and passes for the rest, ``make ci`` named the failed part and ended
+``ci: exit 1`` for each of the six parts (the 1.125 GHz function checks
+and flow, the grade's, both ECO function checks, the derivative's), and
+``ci: exit 0`` with none failing.
+
+``.ci/run`` also installs Debian's ``python3-pytest`` where ``python3`` is
+the system's, which refuses ``pip``. Run with only ``/usr/local/bin``,
+``/usr/bin`` and ``/bin`` on the path, it installed pytest 8.3.5, and the
+model's 59 tests passed under it.
+
 Utilization: what each figure divides by
 ----------------------------------------
 

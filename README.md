@@ -117,6 +117,7 @@ Open or noted:
 - **Glitch power.** The lanes' glitch power is estimated at about 1.3 mW at 1.125 GHz from the toggle ratios of 1.45 in the lanes and 1.51 in the accumulators that `make glitch` measured on release 1.0's layout, and was not run through the power analysis. The grade's was not measured ([runs/power.rst](runs/power.rst), Glitch activity in the lanes).
 - **No top has read the views.** No top has read the views or the hand-off SDC of any configuration. Run `handoff_1.2.1` read each timing model in a wrapper that stands for a top.
 - **Estimates.** Power, IR drop and the SRAM input timing of every configuration rest on the SRAMs' typical-only views.
+- **A bench that did not start.** In one CI run of commit 4c01083 the sign-off command's mutants check of `hornbill_occ_1250_eco1` failed with "the bench did not start: prlimit: failed to execute .../mutants/bench0/test=reset,seed=7.sh: Text file busy". The script is one that the command writes and starts itself, a dozen at a time, and the message means that a process still held it open for writing when it was started. The same commit then passed `.ci/run` in a clean clone (run `ci_before_order`), and no check or design file was changed. CI now runs two function checks beside each half of its flows, rather than one beside the 1.125 GHz flow and then two beside the grade's and the derivative's. That is faster and spreads the load, but whether it makes the failure rarer is not known, and it cannot remove the cause, which lies in the command. A CI or sign-off run that fails this way fails; it is not counted as a pass ([runs/compact.rst](runs/compact.rst), CI).
 
 ## Using the repository
 
@@ -124,19 +125,21 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the reference model's tests and, for the 1.125 GHz design, the
-sign-off command's function checks (lock, design, bench, coverage and
-mutants), synthesis, the layout flow through detailed placement, an
-equivalence proof of the placed netlist against the RTL, the early
-sign-off in both modes and every corner, and the floorplan check with a
-case that must fail. Then four parts run side by side. They are the
-grade's synthesis, flow through detailed placement, equivalence proof and
-early sign-off, the function checks on the patched sources of each ECO 1
-configuration (with the patched model's tests), which also serve the
-derivative, and the derivative's flow through detailed placement,
-equivalence proof, early sign-off and floorplan check with its failing
-cases. CI fails if any part fails. In a clean clone of commit a9bd989 it
-took 650 s beside a `make signoff` run (run `ci_1.3.1`).
+It runs the reference model's tests and makes the patched sources of ECO 1
+once. Then the sign-off command's function checks (lock, design, bench,
+coverage and mutants) of the 1.125 GHz design and of the grade's ECO 1
+configuration run beside the 1.125 GHz design's synthesis, layout flow
+through detailed placement, equivalence proof of the placed netlist against
+the RTL, early sign-off in both modes and every corner, and floorplan check
+with a case that must fail. When that flow ends, three parts start side by
+side: the grade's synthesis, flow through detailed placement, equivalence
+proof and early sign-off; the function checks of the 1.125 GHz design's
+ECO 1 configuration, with the patched model's tests; and the derivative's
+flow through detailed placement, equivalence proof, early sign-off and
+floorplan check with its failing cases. The ECO configurations' function
+checks also serve the derivative, which reads the same patched sources.
+CI fails if any part fails. In a clean clone of commit b9205fe on an
+otherwise idle machine it took 666 s (run `ci_order`, [runs/compact.rst](runs/compact.rst), CI).
 
 | Target | Does |
 |---|---|
