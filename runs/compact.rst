@@ -331,17 +331,20 @@ in a second trial for the 1.125 GHz function checks, ``make ci`` printed
 With the derivative's equivalence proof added to its part, ``.ci/run`` in a
 clean clone of commit f81bb86 (run ``ci_1.3_equiv``) exited 0 in 446 s.
 
-CI's run of commit 4c01083 exited 2 after 719 s. Every part but one
-passed; the function checks of ``hornbill_occ_1250_eco1`` ended::
+CI's run of commit 4c01083 exited 2 after 719 s. The part of its output
+on record shows the grade's early sign-off and the derivative's floorplan
+check passing, ``eco1_1250_function: failed`` and ``ci: exit 1``; the
+function checks of ``hornbill_occ_1250_eco1`` ended::
 
     ERROR mutants      0 of 1 items passed, 306 s
             error run: the bench did not start: prlimit: failed to execute
             .../build/1250/eco1/signoff/function/mutants/bench0/test=reset,seed=7.sh:
             Text file busy
 
-The sign-off command writes that script and starts it itself. Its bench
-and mutants checks start about a dozen such scripts within one or two
-seconds (the ``.log.cmd`` times in its folders), and "Text file busy" means
+The sign-off command writes that script and starts it itself. Its mutants
+check writes and starts about a dozen such scripts within one or two
+seconds (the ``.log.cmd`` times in its ``bench0`` folder), while its bench
+check starts its own dozen tests, and "Text file busy" means
 that some process still held the script open for writing when it was
 started. The project's files play no part in it, and nothing was changed
 in any check. In the old order the 1.125 GHz design's function checks ran
@@ -361,7 +364,8 @@ CI now starts the grade's ECO configuration's function checks beside the
 1.125 GHz design's at the beginning, and the 1.125 GHz ECO configuration's
 beside the grade's and the derivative's flows once the 1.125 GHz flow has
 ended. In a clean clone of commit b9205fe (run ``ci_order``) ``.ci/run``
-exited 0 in 666 s. The load average had a mean of 14.3 and a peak of 25.0
+exited 0 in 666 s, and in one of commit 6b58b17, which changed only a
+comment and documents after it, in 650 s (run ``ci_order_docs``). The load average had a mean of 14.3 and a peak of 25.0
 (34 runnable tasks) in the first half, where both function runs started
 their benches 9 s apart, and a mean of 13.1 and a peak of 16.2 in the
 second. The new order is faster and spreads the load, but its peak is only

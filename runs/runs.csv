@@ -87,3 +87,4 @@ docs_1.3.1,hornbill_occ_1250_eco1,2026-12-25,signoff,23.8,0,12.2,0,0,20611,"make
 docs_1.3.1,hornbill_occ_compact,2026-12-25,signoff,35.3,0,10.9,0,0,20217,"make signoff from a clean checkout of b72d040 (exit 0): SIGNOFF PASS with the release bars (30 passed); own checks pass; final DEF equal to release 1.3.1's; see docs_1.3.1.rst"
 ci_before_order,hornbill_occ_compact,2026-12-25,5_detail_place,-,-,-,-,-,-,".ci/run in a clean clone of 4c01083 on an idle machine: exit 0 in about 860 s, the old order; load average up to 28.8 in its second half; see compact.rst"
 ci_order,hornbill_occ_compact,2026-12-25,5_detail_place,-,-,-,-,-,-,".ci/run in a clean clone of b9205fe on an idle machine: exit 0 in 666 s, two function checks beside each half of the flows; load average up to 25.0 in its first half; see compact.rst"
+ci_order_docs,hornbill_occ_compact,2026-12-25,5_detail_place,-,-,-,-,-,-,".ci/run in a clean clone of 6b58b17 on an idle machine: exit 0 in 650 s; see compact.rst"

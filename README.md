@@ -117,7 +117,7 @@ Open or noted:
 - **Glitch power.** The lanes' glitch power is estimated at about 1.3 mW at 1.125 GHz from the toggle ratios of 1.45 in the lanes and 1.51 in the accumulators that `make glitch` measured on release 1.0's layout, and was not run through the power analysis. The grade's was not measured ([runs/power.rst](runs/power.rst), Glitch activity in the lanes).
 - **No top has read the views.** No top has read the views or the hand-off SDC of any configuration. Run `handoff_1.2.1` read each timing model in a wrapper that stands for a top.
 - **Estimates.** Power, IR drop and the SRAM input timing of every configuration rest on the SRAMs' typical-only views.
-- **A bench that did not start.** In one CI run of commit 4c01083 the sign-off command's mutants check of `hornbill_occ_1250_eco1` failed with "the bench did not start: prlimit: failed to execute .../mutants/bench0/test=reset,seed=7.sh: Text file busy". The script is one that the command writes and starts itself, a dozen at a time, and the message means that a process still held it open for writing when it was started. The same commit then passed `.ci/run` in a clean clone (run `ci_before_order`), and no check or design file was changed. CI now runs two function checks beside each half of its flows, rather than one beside the 1.125 GHz flow and then two beside the grade's and the derivative's. That is faster and spreads the load, but whether it makes the failure rarer is not known, and it cannot remove the cause, which lies in the command. A CI or sign-off run that fails this way fails; it is not counted as a pass ([runs/compact.rst](runs/compact.rst), CI).
+- **A bench that does not start.** The sign-off command's mutants check writes its bench scripts and starts about a dozen of them within a second or two, and a start can fail with "the bench did not start: prlimit: failed to execute .../test=reset,seed=7.sh: Text file busy", which means that some process still held the script open for writing. It was seen once, in the mutants check of `hornbill_occ_1250_eco1` in CI's run of commit 4c01083; the same commit then passed `.ci/run` in a clean clone (run `ci_before_order`). The cause lies in the command, and the project's files play no part in it. CI runs two function checks beside each half of its flows, which is faster and spreads the load, but whether that makes the failure rarer is not known. A CI or sign-off run that fails this way fails; it is not counted as a pass ([runs/compact.rst](runs/compact.rst), CI).
 
 ## Using the repository
 
