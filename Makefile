@@ -127,16 +127,23 @@ ci: model_tests
 	done; \
 	echo "ci: exit $$status"; exit $$status
 
+# the reference model's tests, and those of the script that runs a
+# sign-off again after a bench that could not start
 model_tests:
-	cd $(ROOT) && PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+	cd $(ROOT) && PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_run_signoff.py
 
 # the patched model's tests, in the patched copy
 eco_model_tests: eco_sources
 	cd $(ECO_SOURCE_DIR) && PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 
-# lock, design, bench, coverage and mutants need only the sources
+# lock, design, bench, coverage and mutants need only the sources. A run
+# whose only failure is a bench that the sign-off command could not start
+# ('Text file busy') runs again, up to three runs in all
+# (scripts/run_signoff.py; README, open items).
+SIGNOFF_AGAIN := python3 $(ROOT)/scripts/run_signoff.py --tries 3
 signoff_function: $(if $(ECO)$(VARIANT),eco_sources)
-	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+	cd $(ROOT) && $(SIGNOFF_AGAIN) --out $(SIGNOFF_OUT)/function -- \
+	  signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # constraints and taps on the placed design, in every mode and corner
 signoff_early: $(FLOW_DIR)/5_detail_place.stamp
@@ -414,7 +421,8 @@ signoff:
 signoff_config: final views
 	@mkdir -p $(SIGNOFF_OUT)
 	@cd $(ROOT) && status=0; \
-	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/$(CONFIG) > $(SIGNOFF_OUT)/$(CONFIG).txt 2>&1 || status=1; \
+	$(SIGNOFF_AGAIN) --out $(SIGNOFF_OUT)/$(CONFIG) -- \
+	  signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/$(CONFIG) > $(SIGNOFF_OUT)/$(CONFIG).txt 2>&1 || status=1; \
 	cat $(SIGNOFF_OUT)/$(CONFIG).txt; \
 	$(MAKE) -f $(ROOT)/Makefile project_checks > $(SIGNOFF_OUT)/project_checks.txt 2>&1 || status=1; \
 	cat $(SIGNOFF_OUT)/project_checks.txt; \
@@ -431,7 +439,8 @@ signoff_config: final views
 release_bars:
 	@mkdir -p $(SIGNOFF_OUT)
 	@cd $(ROOT) && status=0; \
-	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/$(CONFIG)_release \
+	$(SIGNOFF_AGAIN) --out $(SIGNOFF_OUT)/$(CONFIG)_release -- \
+	  signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/$(CONFIG)_release \
 	  > $(SIGNOFF_OUT)/$(CONFIG)_release.txt 2>&1 || status=1; \
 	tail -n 3 $(SIGNOFF_OUT)/$(CONFIG)_release.txt; exit $$status
 
