@@ -382,6 +382,52 @@ the system's, which refuses ``pip``. Run with only ``/usr/local/bin``,
 ``/usr/bin`` and ``/bin`` on the path, it installed pytest 8.3.5, and the
 model's 59 tests passed under it.
 
+CI's run of commit b330cda, in the new order, exited 2 after 575 s. This
+time the function checks of ``hornbill_occ``, beside the 1.125 GHz flow,
+ended::
+
+    PASS  coverage     3 of 3 items passed, 197 s
+    ERROR mutants      0 of 1 items passed, 199 s
+            error run: the bench did not start: prlimit: failed to execute
+            .../build/signoff/function/mutants/bench0/test=config,seed=2.sh:
+            Text file busy
+
+while those of both ECO configurations passed. The same commit had passed
+``.ci/run`` in a clean clone on this machine in 712 s (run
+``ci_order_final``). So the race is met in either order: in CI's last two
+runs, and in none of the five clean-clone runs here since the first
+(``ci_before_order``, ``ci_order``, ``ci_order_docs``, ``ci_order_final``
+and ``ci_retry`` below). In such a run the mutants check judges nothing:
+it never ran a mutant.
+``scripts/run_signoff.py`` now runs every function sign-off, and every
+whole sign-off of ``make signoff`` and ``make release_bars``, and runs the
+same command again, up to three runs in all, when the run fails and every
+failed item in its ``report.json`` is ``the bench did not start:
+prlimit: failed to execute ....sh: Text file busy`` with no other check
+failing. It keeps each such report as ``function.try1.json`` (and so on)
+beside the run's folder, which the next run empties, and prints each
+failed item. Any other failure, a missing or unreadable report, or a third
+such run ends it with the command's exit code, and only a run that exits
+0 counts. Its tests (``tests/test_run_signoff.py``, run with
+the model's by ``make model_tests``) drive a stand-in command
+(``tests/cases/fake_signoff.py``) through eleven cases: a start failure
+followed by a pass passes after two or three runs, and a real mutants
+failure, a start failure beside a failed bench run, a missing report, a
+report that is not JSON, a start failure followed by a real failure, and
+three start failures in a row each fail. With that stand-in on the path,
+``make signoff_function`` exited 0 after two runs for "start failure,
+pass" and failed after three for three start failures. ``.ci/run`` in a
+clean clone of commit b79d74c, which added the script, exited 0 in 763 s
+(run ``ci_retry``); no start failed in it, so the runs again were not
+needed.
+
+No pending row stands for the race. With a row ``hornbill_occ:mutants:run``
+added in a clean clone of b330cda, the function checks, which met no race
+there, passed with the note "nothing fails under the pending row ... remove
+the row if its fault is mended"; but by the command's help a run whose
+only failure is on the pending list ends with exit 0, so a run that met
+the race would pass with its mutants never run.
+
 Utilization: what each figure divides by
 ----------------------------------------
 

@@ -88,3 +88,5 @@ docs_1.3.1,hornbill_occ_compact,2026-12-25,signoff,35.3,0,10.9,0,0,20217,"make s
 ci_before_order,hornbill_occ_compact,2026-12-25,5_detail_place,-,-,-,-,-,-,".ci/run in a clean clone of 4c01083 on an idle machine: exit 0 in about 860 s, the old order; load average up to 28.8 in its second half; see compact.rst"
 ci_order,hornbill_occ_compact,2026-12-25,5_detail_place,-,-,-,-,-,-,".ci/run in a clean clone of b9205fe on an idle machine: exit 0 in 666 s, two function checks beside each half of the flows; load average up to 25.0 in its first half; see compact.rst"
 ci_order_docs,hornbill_occ_compact,2026-12-25,5_detail_place,-,-,-,-,-,-,".ci/run in a clean clone of 6b58b17 on an idle machine: exit 0 in 650 s; see compact.rst"
+ci_order_final,hornbill_occ_compact,2026-12-25,5_detail_place,-,-,-,-,-,-,".ci/run in a clean clone of b330cda on an idle machine: exit 0 in 712 s; CI's own run of the same commit exited 2 when the mutants check of hornbill_occ could not start a bench; see compact.rst"
+ci_retry,hornbill_occ_compact,2026-12-25,5_detail_place,-,-,-,-,-,-,".ci/run in a clean clone of b79d74c, with the sign-off runs run again after a bench that could not start: exit 0 in 763 s, no run again needed; see compact.rst"

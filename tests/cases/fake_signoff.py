@@ -34,6 +34,7 @@ def report(verdict, mutants, bench=None):
 def main():
     plan = sys.argv[1].split(",")
     out = Path(sys.argv[sys.argv.index("--out") + 1])
+    out.parent.mkdir(parents=True, exist_ok=True)
     counter = out.parent / f"{out.name}.calls"
     calls = int(counter.read_text()) if counter.exists() else 0
     counter.write_text(str(calls + 1))

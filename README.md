@@ -117,7 +117,7 @@ Open or noted:
 - **Glitch power.** The lanes' glitch power is estimated at about 1.3 mW at 1.125 GHz from the toggle ratios of 1.45 in the lanes and 1.51 in the accumulators that `make glitch` measured on release 1.0's layout, and was not run through the power analysis. The grade's was not measured ([runs/power.rst](runs/power.rst), Glitch activity in the lanes).
 - **No top has read the views.** No top has read the views or the hand-off SDC of any configuration. Run `handoff_1.2.1` read each timing model in a wrapper that stands for a top.
 - **Estimates.** Power, IR drop and the SRAM input timing of every configuration rest on the SRAMs' typical-only views.
-- **A bench that does not start.** The sign-off command's mutants check writes its bench scripts and starts about a dozen of them within a second or two, and a start can fail with "the bench did not start: prlimit: failed to execute .../test=reset,seed=7.sh: Text file busy", which means that some process still held the script open for writing. It was seen once, in the mutants check of `hornbill_occ_1250_eco1` in CI's run of commit 4c01083; the same commit then passed `.ci/run` in a clean clone (run `ci_before_order`). The cause lies in the command, and the project's files play no part in it. CI runs two function checks beside each half of its flows, which is faster and spreads the load, but whether that makes the failure rarer is not known. A CI or sign-off run that fails this way fails; it is not counted as a pass ([runs/compact.rst](runs/compact.rst), CI).
+- **A bench that does not start.** The sign-off command's mutants check writes its bench scripts and starts about a dozen of them within a second or two, and a start can fail with "the bench did not start: prlimit: failed to execute .../test=config,seed=2.sh: Text file busy", which means that some process still held the script open for writing. CI met it twice: in the mutants check of `hornbill_occ_1250_eco1` in its run of commit 4c01083, and in that of `hornbill_occ` in its run of b330cda; both commits passed `.ci/run` in clean clones on this machine (runs `ci_before_order` and `ci_order_final`). The cause lies in the command, and the project's files play no part in it. In such a run the mutants check judges nothing, so `scripts/run_signoff.py` runs a function or whole sign-off again, up to three runs in all, when every failed item in its report is such a start and nothing else failed; it keeps each such report beside the run's folder (`function.try1.json`). Any other failure, a missing or unreadable report, or a third such run still fails, and only a run that exits 0 counts. No pending row is listed: the mutants check has passed whenever it ran, and a row would let a run that met the fault end with exit 0 and its mutants never run ([runs/compact.rst](runs/compact.rst), CI).
 
 ## Using the repository
 
@@ -138,8 +138,10 @@ ECO 1 configuration, with the patched model's tests; and the derivative's
 flow through detailed placement, equivalence proof, early sign-off and
 floorplan check with its failing cases. The ECO configurations' function
 checks also serve the derivative, which reads the same patched sources.
-CI fails if any part fails. In a clean clone of commit b9205fe on an
-otherwise idle machine it took 666 s (run `ci_order`, [runs/compact.rst](runs/compact.rst), CI).
+A function check that fails only because the sign-off command could not
+start a bench runs again (Open or noted, A bench that does not start).
+CI fails if any part fails. In a clean clone of commit b79d74c on an
+otherwise idle machine it took 763 s (run `ci_retry`, [runs/compact.rst](runs/compact.rst), CI).
 
 | Target | Does |
 |---|---|
