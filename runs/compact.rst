@@ -418,8 +418,13 @@ three start failures in a row each fail. With that stand-in on the path,
 ``make signoff_function`` exited 0 after two runs for "start failure,
 pass" and failed after three for three start failures. ``.ci/run`` in a
 clean clone of commit b79d74c, which added the script, exited 0 in 763 s
-(run ``ci_retry``); no start failed in it, so the runs again were not
-needed.
+(run ``ci_retry``), and in one of commit a75f9a9, which changed only the
+stand-in and documents, in 943 s (run ``ci_retry_docs``). That run was slower
+throughout, for no cause found in the project: the 1.125 GHz design's
+global placement took 51 s against 19 s in ``ci_retry`` and its detailed
+placement 68 s against 43 s, and the three mutants checks ended after 428
+to 485 s against 363 to 403 s. No start failed in either run, so no run
+was needed again.
 
 No pending row stands for the race. With a row ``hornbill_occ:mutants:run``
 added in a clean clone of b330cda, the function checks, which met no race

@@ -90,3 +90,4 @@ ci_order,hornbill_occ_compact,2026-12-25,5_detail_place,-,-,-,-,-,-,".ci/run in 
 ci_order_docs,hornbill_occ_compact,2026-12-25,5_detail_place,-,-,-,-,-,-,".ci/run in a clean clone of 6b58b17 on an idle machine: exit 0 in 650 s; see compact.rst"
 ci_order_final,hornbill_occ_compact,2026-12-25,5_detail_place,-,-,-,-,-,-,".ci/run in a clean clone of b330cda on an idle machine: exit 0 in 712 s; CI's own run of the same commit exited 2 when the mutants check of hornbill_occ could not start a bench; see compact.rst"
 ci_retry,hornbill_occ_compact,2026-12-25,5_detail_place,-,-,-,-,-,-,".ci/run in a clean clone of b79d74c, with the sign-off runs run again after a bench that could not start: exit 0 in 763 s, no run again needed; see compact.rst"
+ci_retry_docs,hornbill_occ_compact,2026-12-25,5_detail_place,-,-,-,-,-,-,".ci/run in a clean clone of a75f9a9: exit 0 in 943 s, its placement and mutants checks slower than in ci_retry; no run again needed; see compact.rst"
